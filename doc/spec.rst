@@ -92,7 +92,7 @@ MSB shaper (stage 4)
 ~~~~~~~~~~~~~~~~~~~~
 
 The shaper is a first-order vector shaper over the 15 unary elements. Element *i* has
-a 7-bit signed state *s_i*, reset to 0. The rank of element *i* counts the elements
+a 5-bit signed state *s_i*, reset to 0. The rank of element *i* counts the elements
 that come before it:
 
   rank_i = #{ j < i : s_j <= s_i } + #{ j > i : s_j < s_i }
@@ -103,8 +103,16 @@ is the dither-decided element of the sample: it is selected with the code of *d*
 not with the code of *d* = 1, and it is the only element whose selection the dither
 decides. When they are equal the sample has no dither-decided element. Stage 7 may
 still drop it (see the LSB shaper). When stage 3 holds a valid sample every state moves by
-15·sel_i − *m*. The states always sum to zero and stay within ±15, so 7 bits leave a
-margin. The loop from the states through the ranking back to the states closes in one
+15·sel_i − *m*. The states always sum to zero and stay within ±14, so 5 bits hold them.
+The bound holds for two reasons. First, no two states are ever more than 15 apart. That
+is true at reset, and an update keeps it: two elements on the same side of the
+selection move together, and a selected element *i* with an unselected *j* had
+*s_i* ≤ *s_j* ≤ *s_i* + 15, so afterwards *s_i* − *s_j* lies between 0 and 15. Second, the
+15 states sum to zero. If the largest state were 15 or more, every state would be at
+least 0 and the sum would be positive, so the largest is at most 14, and the smallest is
+at least −14 in the same way. Both candidate next states are formed in 5 bits and may
+wrap on the way, but the chosen one lies within ±14 and is exact. A simulation assertion
+on every update checks the bound. The loop from the states through the ranking back to the states closes in one
 cycle because the next selection depends on it. It is built as 105 pairwise
 comparators, a 14-input count per element, a compare against *m* and a select between
 the precomputed *s_i* − *m* and *s_i* + 15 − *m*.

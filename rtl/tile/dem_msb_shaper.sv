@@ -1,7 +1,7 @@
 // First-order vector shaper for the 15 unary elements of one lane (stage 4).
 // Each element keeps a signed state, and every valid sample selects the m elements
 // with the lowest states, ties going to the lower index. Selected states then move
-// by 15 - m and the others by -m, so the states sum to zero and stay within +/-15.
+// by 15 - m and the others by -m, so the states sum to zero and stay within +/-14.
 // Near a segment boundary the element ranked at the lower of the two possible codes is
 // the one the dither decides, and it is registered beside the selection for calibration.
 module dem_msb_shaper (
@@ -16,13 +16,14 @@ module dem_msb_shaper (
 );
 
   localparam int MSB_ELEMENTS = 15;
+  localparam int STATE_BITS = 5;
 
-  logic [MSB_ELEMENTS-1:0][6:0] state;
+  logic [MSB_ELEMENTS-1:0][STATE_BITS-1:0] state;
   logic [MSB_ELEMENTS-1:0]      ahead [MSB_ELEMENTS];
   logic [MSB_ELEMENTS-1:0]      selected;
   logic [MSB_ELEMENTS-1:0]      at_low_code;
-  logic signed [6:0]            lowered [MSB_ELEMENTS];
-  logic signed [6:0]            raised [MSB_ELEMENTS];
+  logic signed [STATE_BITS-1:0] lowered [MSB_ELEMENTS];
+  logic signed [STATE_BITS-1:0] raised [MSB_ELEMENTS];
 
   // Seven-input sorting network, ones first
   // We count with sorting networks because a thermometer code needs only AND and OR
@@ -110,10 +111,24 @@ module dem_msb_shaper (
   end
 
   // Both possible next states
+  // The differences wrap in five bits on the way, and the chosen one is exact because
+  // every next state lies within +/-14.
   for (genvar i = 0; i < MSB_ELEMENTS; i++) begin : g_next
-    assign lowered[i] = $signed(state[i]) - $signed({3'b000, msb_code});
-    assign raised[i] = lowered[i] + 7'sd15;
+    assign lowered[i] = $signed(state[i]) - $signed({1'b0, msb_code});
+    assign raised[i] = lowered[i] + 5'sd15;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && valid === 1'b1) begin
+      for (int i = 0; i < MSB_ELEMENTS; i++) begin
+        automatic int next_state = $signed(state[i]) - int'(msb_code) + (selected[i] ? 15 : 0);
+        assert (next_state >= -14 && next_state <= 14)
+          else $error("MSB shaper state %0d leaves +/-14 (%0d)", i, next_state);
+      end
+    end
+  end
+`endif
 
   // State update
   always_ff @(posedge clk) begin
