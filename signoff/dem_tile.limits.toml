@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.033]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9100

@@ -85,3 +85,7 @@ max = 9
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 103400
