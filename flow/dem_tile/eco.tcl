@@ -98,11 +98,21 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [llength $touched] nets to reroute"
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# A routed tile that needs no repair passes unchanged, filler and wires included
+if {[llength $touched] == 0} {
+  file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+  exit
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+destroy_wires $touched
 
 # Filler and decap, ahead of the reroute as in the routing stage
 set fill_masters {}
@@ -120,7 +130,18 @@ global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -end_incremental
-detailed_route -output_drc $reports.drc.rpt -verbose 1
+
+# The router can stop with DRT-1231 on a pin that lost its access point beside a new cell, on a net that was not
+# touched. That net's wires are then destroyed too and the route starts again, at most three times.
+for {set attempt 1} {[catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]} {incr attempt} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  puts "ECO: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
+  destroy_wires [list [$iterm getNet]]
+}
 check_antennas -report_file $reports.antenna.rpt
 
 if {![design_is_routed]} {

@@ -55,6 +55,17 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
+# Hold after legalization
+# Legalizing several hundred hold buffers and routing them again took up to 5 ps of the margin, so hold is
+# repaired once more over the new routes.
+global_route -congestion_report_file $reports.congestion_hold.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
 # Global route of the repaired tile
 # A full route, although the repair touched only a few hundred nets, so that the congestion report covers them.
 global_route -congestion_report_file $reports.congestion.rpt -verbose

@@ -17,8 +17,11 @@ TILE_SETTINGS := CORE_UTILIZATION=0.58 CORE_ASPECT_RATIO=2.8 \
 # Extracted parasitics of the final tile by corner
 TILE_SPEF := $(foreach corner,slow typical fast,$(TILE_DIR)/6_final_$(corner).spef)
 
-# Routing: layer adjustments for global route, and the margins of repair after it
-TILE_ROUTE_SETTINGS := ROUTING_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15' SETUP_MARGIN=10 HOLD_MARGIN=10
+# Routing: layer adjustments for global route, and the margins of repair after it and in the ECO
+# Hold at FF read about 6 ps worse once extracted than over global routes, and the top's flat timing reads hold
+# inside a block up to 6 ps worse again, so repair at global route keeps 16 ps and the ECO restores 6.
+TILE_ROUTE_SETTINGS := ROUTING_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15' SETUP_MARGIN=10 HOLD_MARGIN=16
+TILE_ECO_SETTINGS := SETUP_MARGIN=10 HOLD_MARGIN=6
 
 # The stamps hold the settings and the libraries, not the make files, so that an edit to a recipe alone reruns nothing
 TILE_STAMP_SETTINGS := $(TILE_SETTINGS) $(STAGE_DONT_USE) $(SLOW_LIBS) $(NUM_CORES)
@@ -154,10 +157,10 @@ $(TILE_DRT_SPEF) &: $(TILE_DIR)/9_drt.odb flow/dem_tile/rcx.tcl
 
 # The stamp leaves the parasitics out, since they follow the routed database and carry the date of extraction
 $(TILE_DIR)/10_eco.inputs: $(TILE_DIR)/9_drt.odb $(TILE_DRT_SPEF) FORCE
-	@$(call content_stamp,$(TILE_DIR)/9_drt.odb flow/dem_tile/eco.tcl $(TILE_COMMON),$(TILE_STAMP_SETTINGS) $(TILE_ROUTE_SETTINGS) $(TILE_LIBS_fast))
+	@$(call content_stamp,$(TILE_DIR)/9_drt.odb flow/dem_tile/eco.tcl $(TILE_COMMON),$(TILE_STAMP_SETTINGS) $(TILE_ECO_SETTINGS) $(TILE_LIBS_fast))
 
 $(TILE_DIR)/10_eco.odb: $(TILE_DIR)/10_eco.inputs
-	@$(call openroad_stage,flow/dem_tile/eco.tcl,$(TILE_DIR)/9_drt.odb,$(TILE_SDC),$(TILE_SETTINGS) $(TILE_ROUTE_SETTINGS) \
+	@$(call openroad_stage,flow/dem_tile/eco.tcl,$(TILE_DIR)/9_drt.odb,$(TILE_SDC),$(TILE_SETTINGS) $(TILE_ECO_SETTINGS) \
 		FAST_LIBS='$(TILE_LIBS_fast)' SLOW_SPEF=$(TILE_DIR)/9_drt_slow.spef FAST_SPEF=$(TILE_DIR)/9_drt_fast.spef)
 
 # Final database, its DEF and its netlist

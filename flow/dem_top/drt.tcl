@@ -36,9 +36,11 @@ check_antennas -report_file $reports.antenna.rpt
 if {![design_is_routed]} {
   error "the top has unrouted nets"
 }
+# A database that still has violations is kept beside the stage's own name, where make does not delete it.
 set violations [detailed_route_num_drvs]
 puts "Detailed route: $violations violations"
 if {$violations > 0} {
+  write_db $reports.unclean.odb
   error "detailed route ends with $violations violations, listed in $reports.drc.rpt"
 }
 report_design_area
