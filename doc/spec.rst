@@ -533,3 +533,23 @@ Sizing
 less than a power of two. At 31 the correlator would need 992 words against the 512
 that the four memories hold, and 42 controls a phase against 27 pins, so 15 stays
 unless the first cell count is further from 24,000 a tile than 31 elements would be.
+
+Seven elements would make the tile much smaller. The shaper would need 21 comparators
+instead of 105 on 4-bit states, and each weight sum would add 7 weights instead of 15,
+so the four shapers and four weight sums would shrink from about 29,000 cells to
+about 9,000. That estimate scales the split in the run record of the trial netlist by
+the element count and gives about 11,000 cells a tile. It is not taken, because the segment
+would then be 3 bits on 7 elements with a 13-bit binary part, which is 20 controls a
+phase where the interface has 27 pins (108 a channel) for a 4-bit segment on 15
+elements. At 7 the tile would also be further from 24,000 cells than it is at 15.
+
+Planned size
+------------
+
+The planned cell counts are the measured ones. The tile synthesizes to 30,329 cells
+and the top to 16,104 of its own, about 259,000 for the whole design, against the first
+estimate of 24,000 a tile and about 207,000 in all. Most of the difference is the
+calibration mask and the other dither sign's correction that every lane carries for the
+correlator (design review R12 and R13), about 5,300 cells a tile. The ``cells`` entry
+in the limits is a ceiling at twice the first estimate and plans nothing: synthesis
+settings alone move a count by half.

@@ -49,7 +49,7 @@ committed with this README); the top's from run 12.
 | idle power | at most 15% of full load | 2.4% (estimate, placed netlists) | `make power-reports` |
 | two channels with calibration | at most 40% of full load | 27.8% (estimate, placed netlists) | `make power-reports` |
 | static IR drop | 2.5% (0.7% tile, 1.8% top) | tile run in sign-off, top not run | run 11 |
-| size | about 207,000 cells | 288,328 cells in synthesis (34,028 a tile, 16,104 at the top) | run 2 |
+| size | about 207,000 cells | about 259,000 cells in synthesis (30,329 a tile, 16,104 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 15 |
 
 ## What is closed and what is open
 
@@ -81,8 +81,6 @@ Open:
 - the top's detailed route, ECO of its hold misses, GDS, and its whole sign-off run;
 - flat timing, power and the other own checks on the final netlists;
 - the hand-off views (`make views`) and `make signoff`;
-- the MSB shaper's 7-bit states could be 5 bits with identical outputs, about 4,500
-  cells a tile fewer (run 2);
 - a mutant that holds a tile's coarse gate open changes only power, and the idle power
   report does not catch it either (13.7% with every tile flop ungated, run 14);
 - the tile's cell count is 42% above the plan's 24,000, and the whole design 39% above
