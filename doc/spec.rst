@@ -212,6 +212,10 @@ two ``ring_clk`` edges later (a shift and a second update), about 18 cycles; aft
 core reset it can arrive in any cycle.
 Lane states, LFSRs, residues and weights hold while muted. The gate never changes what
 the tile computes, since no register in a stopped lane would have changed anyway.
+With ``scan_en`` low the lane clock of a muted tile has no rising edge from the tenth
+``clk`` edge after ``ch_muted`` rises through the edge at which ``ch_muted`` falls, because
+eight edges take the last marked sample out of stage 8 and one more loads the enable
+register.
 
 Feeders
 -------

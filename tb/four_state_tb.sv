@@ -1,4 +1,4 @@
-// Four-state run: after reset no output of dem_top may be unknown
+// Four-state run: no output of dem_top unknown after reset, and muted tiles' lane clocks held
 `timescale 1ps / 1ps
 
 module four_state_tb;
@@ -9,6 +9,8 @@ module four_state_tb;
   localparam int SETTLE_CYCLES  = 16;
   localparam int IDLE_CYCLES    = 400;
   localparam int TRAFFIC_CYCLES = 1500;
+  localparam int MUTE_CYCLES    = 300;
+  localparam int TILES          = 8;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -82,6 +84,50 @@ module four_state_tb;
     return count;
   endfunction
 
+  // Lane clocks of muted tiles
+  // After ch_muted rises the lanes still carry the feeder's last marked sample out of
+  // stage 8 and the enable register takes one more edge, so the lane clock holds from
+  // the tenth edge through the one at which ch_muted falls. ch_muted and the lane clocks
+  // are read inside dut because no port shows them.
+  localparam int HOLD_FROM_EDGE = 10;
+
+  wire [TILES-1:0] lane_clk = {dut.u_tile7.lane_clk, dut.u_tile6.lane_clk, dut.u_tile5.lane_clk, dut.u_tile4.lane_clk,
+                               dut.u_tile3.lane_clk, dut.u_tile2.lane_clk, dut.u_tile1.lane_clk, dut.u_tile0.lane_clk};
+
+  int lane_edges[TILES];
+  int seen_edges[TILES];
+  int muted_edges[TILES];
+  int held_cycles = 0;
+  int lane_faults = 0;
+
+  for (genvar c = 0; c < TILES; c++) begin : g_lane_edges
+    always @(posedge lane_clk[c]) begin
+      lane_edges[c]++;
+    end
+  end
+
+  // Each negedge judges the rising edge just past, with the count from the negedge before
+  always @(negedge clk) begin
+    for (int c = 0; c < TILES; c++) begin
+      if (muted_edges[c] >= HOLD_FROM_EDGE) begin
+        held_cycles++;
+        if (lane_edges[c] != seen_edges[c]) begin
+          lane_faults++;
+          if (lane_faults <= 5) begin
+            $display("four_state: lane clock of tile %0d rose at %0t ps, %0d edges after ch_muted rose",
+                     c, $time, muted_edges[c]);
+          end
+        end
+      end
+      seen_edges[c] = lane_edges[c];
+      if (dut.ch_muted[c] === 1'b1 && dut.tile_rst_n[c] === 1'b1) begin
+        muted_edges[c]++;
+      end else begin
+        muted_edges[c] = 0;
+      end
+    end
+  end
+
   // Ring write: 13 shifts and an update, drawn on the falling edge.
   // The first bit shifted in ends in tile 7; the chain is tiles 0 to 3, cal_enable,
   // step_size[0] to [3], tiles 4 to 7.
@@ -136,12 +182,31 @@ module four_state_tb;
       end
     join
 
+    // Mute tiles 1, 3, 4 and 6 under traffic, then unmute them
+    fork
+      ring_write(8'h5a, 1'b1);
+      repeat (MUTE_CYCLES) begin
+        @(negedge clk);
+        random_inputs();
+      end
+    join
+    fork
+      ring_write(8'h00, 1'b1);
+      repeat (MUTE_CYCLES) begin
+        @(negedge clk);
+        random_inputs();
+      end
+    join
+
     if (checked_cycles == 0) begin
       $display("four_state: FAIL, no cycle checked");
     end else if (unknown_cycles != 0) begin
       $display("four_state: FAIL, %0d of %0d cycles with an unknown output", unknown_cycles, checked_cycles);
+    end else if (held_cycles == 0 || lane_faults != 0) begin
+      $display("four_state: FAIL, %0d lane clock edges in %0d tile cycles that must hold", lane_faults, held_cycles);
     end else begin
-      $display("four_state: PASS, %0d cycles after reset with every output known", checked_cycles);
+      $display("four_state: PASS, %0d cycles after reset with every output known, lane clocks held in %0d tile cycles",
+               checked_cycles, held_cycles);
     end
     $finish;
   end

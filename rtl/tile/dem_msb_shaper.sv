@@ -120,9 +120,10 @@ module dem_msb_shaper (
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
+    int next_state;
     if (rst_n === 1'b1 && valid === 1'b1) begin
       for (int i = 0; i < MSB_ELEMENTS; i++) begin
-        automatic int next_state = $signed(state[i]) - int'(msb_code) + (selected[i] ? 15 : 0);
+        next_state = $signed(state[i]) - int'(msb_code) + (selected[i] ? 15 : 0);
         assert (next_state >= -14 && next_state <= 14)
           else $error("MSB shaper state %0d leaves +/-14 (%0d)", i, next_state);
       end
