@@ -157,7 +157,7 @@ $(TILE_DRT_SPEF) &: $(TILE_DIR)/9_drt.odb flow/dem_tile/rcx.tcl
 
 # The stamp leaves the parasitics out, since they follow the routed database and carry the date of extraction
 $(TILE_DIR)/10_eco.inputs: $(TILE_DIR)/9_drt.odb $(TILE_DRT_SPEF) FORCE
-	@$(call content_stamp,$(TILE_DIR)/9_drt.odb flow/dem_tile/eco.tcl $(TILE_COMMON),$(TILE_STAMP_SETTINGS) $(TILE_ECO_SETTINGS) $(TILE_LIBS_fast))
+	@$(call content_stamp,$(TILE_DIR)/9_drt.odb flow/dem_tile/eco.tcl $(FLOW_COMMON)/eco.tcl $(TILE_COMMON),$(TILE_STAMP_SETTINGS) $(TILE_ECO_SETTINGS) $(TILE_LIBS_fast))
 
 $(TILE_DIR)/10_eco.odb: $(TILE_DIR)/10_eco.inputs
 	@$(call openroad_stage,flow/dem_tile/eco.tcl,$(TILE_DIR)/9_drt.odb,$(TILE_SDC),$(TILE_SETTINGS) $(TILE_ECO_SETTINGS) \
@@ -208,10 +208,19 @@ $(TILE_DIR)/6_dplace.layout.png: $(TILE_DIR)/6_dplace.odb flow/dem_tile/images.t
 		|| { tail -n 20 $(TILE_DIR)/images.log; exit 1; }
 
 # Abstract and timing views for the top
-# They come from the routed tile with its extracted parasitics, or with TILE_VIEWS_FROM=cts from the tile with its
-# trees and placement parasitics. Each corner's view is written in a session that has only that corner's libraries.
+# They come from the routed tile with its extracted parasitics, with TILE_VIEWS_FROM=cts from the tile with its
+# trees and placement parasitics, or with TILE_VIEWS_FROM=place from the globally placed tile. Each corner's view
+# is written in a session that has only that corner's libraries.
+# The placed tile has no clock tree yet, so its arcs carry the delay of the unbuffered clock nets and read slower
+# than after the tree. CI takes these views only for the top's synthesis and early checks, which judge no slack.
 TILE_VIEWS_FROM ?= route
-ifeq ($(TILE_VIEWS_FROM),cts)
+ifeq ($(TILE_VIEWS_FROM),place)
+$(TILE_DIR)/dem_tile.lef: $(TILE_DIR)/5_gplace.odb flow/dem_tile/abstract.tcl
+	@$(call openroad_stage,flow/dem_tile/abstract.tcl,$<,$(TILE_SDC),)
+
+$(TILE_DIR)/dem_tile_%.lib: $(TILE_DIR)/5_gplace.odb flow/dem_tile/views.tcl flow/dem_tile/parasitics.tcl $(TILE_COMMON)
+	@$(call openroad_stage,flow/dem_tile/views.tcl,$<,$(TILE_SDC),CORNER_LIBS='$(TILE_LIBS_$*)')
+else ifeq ($(TILE_VIEWS_FROM),cts)
 $(TILE_DIR)/dem_tile.lef: $(TILE_DIR)/7_cts.odb flow/dem_tile/abstract.tcl
 	@$(call openroad_stage,flow/dem_tile/abstract.tcl,$<,$(TILE_SDC),)
 
@@ -229,13 +238,12 @@ endif
 tile-check: $(TILE_DIR)/6_dplace.odb
 	@$(call floorplan_check,$<,flow/dem_tile/floorplan_rules.tcl,$(TILE_DIR)/check_floorplan.log,$(TILE_SETTINGS))
 
-# CI: the flow through global placement, held to its constraints in both modes, its macros, its supply, its
-# floorplan and scan targets, and sign-off's early checks
+# CI: the flow through global placement, held to its constraints in both modes, its macros, its supply, and its
+# floorplan and scan targets. Sign-off's early checks of the placed tile run beside these (ci-early-tile).
 ci-tile: $(TILE_DIR)/5_gplace.odb
 	@$(call ci_checks,$<,$(TILE_SDC),$(TILE_DIR)/ci_func.log,layout)
 	@$(call ci_checks,$<,$(TILE_SHIFT_SDC),$(TILE_DIR)/ci_shift.log,)
 	@$(call floorplan_check,$<,flow/dem_tile/floorplan_rules.tcl,$(TILE_DIR)/ci_floorplan.log,$(TILE_SETTINGS))
-	signoff run signoff/dem_tile.toml --early $<
 
 # Picture of the routed tile for the run records
 TILE_PICTURE_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)

@@ -10,9 +10,10 @@ TOP_COMMON := $(FLOW_COMMON)/open.tcl flow/dem_top/common.tcl flow/dem_top/top.m
 # Settings by stage: routing layers
 TOP_SETTINGS := MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
 
-# Every top run takes four threads, so that runs repeat exactly
+# Every top run takes four threads, and the detailed route, which runs alone, eight, so that runs repeat exactly
 TOP_THREADS := 4
-TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+TOP_DRT_THREADS := 8
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
 # Tile views from the tile's own database
 TILE_LEF ?= $(BUILD)/dem_tile/dem_tile.lef
@@ -48,7 +49,7 @@ top_stage = echo "$(1) -> $@" && $(TOP_SETTINGS) FLOW_COMMON=$(FLOW_COMMON) SLOW
 	$(TOP_OPENROAD) $(1) > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
 
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-scan top-gplace top-dplace top-timing top-cts top-cts-timing \
-	top-grt top-grt-timing top-drt top-final top-spef top-gds top-final-timing top-image top-check ci-top
+	top-grt top-grt-timing top-drt top-eco top-final top-spef top-gds top-final-timing top-image top-check ci-top
 
 # Every stage from the power grid on also brings the committed bump list up to date
 top-synth: $(TOP_DIR)/1_synth.odb
@@ -63,6 +64,7 @@ top-cts-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_DIR)/
 top-grt: $(TOP_DIR)/8_grt.odb top-bumps
 top-grt-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_DIR)/8_grt_$(mode)_$(corner).rpt)) top-bumps
 top-drt: $(TOP_DIR)/9_drt.odb top-bumps
+top-eco: $(TOP_DIR)/10_eco.odb top-bumps
 top-final: $(TOP_DIR)/6_final.odb top-bumps
 top-spef: $(TOP_SPEF)
 top-gds: $(TOP_DIR)/6_final.gds
@@ -164,15 +166,31 @@ $(TOP_DIR)/8_grt_shift_%.rpt: $(TOP_DIR)/8_grt.odb flow/dem_top/timing.tcl flow/
 $(TOP_DIR)/9_drt.inputs: $(TOP_DIR)/8_grt.odb FORCE
 	@$(call content_stamp,$(TOP_DIR)/8_grt.odb flow/dem_top/drt.tcl $(TOP_COMMON),)
 
+$(TOP_DIR)/9_drt.odb: TOP_THREADS := $(TOP_DRT_THREADS)
 $(TOP_DIR)/9_drt.odb: $(TOP_DIR)/9_drt.inputs
 	@$(call top_stage,flow/dem_top/drt.tcl,$(TOP_DIR)/8_grt.odb)
 
+# Timing ECO on the routed top, over its extracted parasitics
+TOP_DRT_SPEF := $(foreach corner,slow fast,$(TOP_DIR)/9_drt_$(corner).spef)
+TOP_ECO_SETTINGS := SETUP_MARGIN=5 HOLD_MARGIN=3
+
+$(TOP_DRT_SPEF) &: $(TOP_DIR)/9_drt.odb flow/dem_top/rcx.tcl
+	@$(call top_stage,flow/dem_top/rcx.tcl,$<,SPEF_FILES='$(TOP_DRT_SPEF)')
+
+# The stamp leaves the parasitics out, since they follow the routed database and carry the date of extraction
+$(TOP_DIR)/10_eco.inputs: $(TOP_DIR)/9_drt.odb $(TOP_DRT_SPEF) FORCE
+	@$(call content_stamp,$(TOP_DIR)/9_drt.odb $(TOP_SDC) flow/dem_top/eco.tcl $(FLOW_COMMON)/eco.tcl $(TOP_COMMON),$(TOP_ECO_SETTINGS) $(TOP_LIBS_fast))
+
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_eco.inputs
+	@$(call top_stage,flow/dem_top/eco.tcl,$(TOP_DIR)/9_drt.odb,$(TOP_ECO_SETTINGS) FAST_LIBS='$(TOP_LIBS_fast)' \
+		SLOW_SPEF=$(TOP_DIR)/9_drt_slow.spef FAST_SPEF=$(TOP_DIR)/9_drt_fast.spef)
+
 # Final database, DEF and netlist
-$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/9_drt.odb FORCE
-	@$(call content_stamp,$(TOP_DIR)/9_drt.odb flow/dem_top/final.tcl,)
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/10_eco.odb FORCE
+	@$(call content_stamp,$(TOP_DIR)/10_eco.odb flow/dem_top/final.tcl,)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs
-	@$(call top_stage,flow/dem_top/final.tcl,$(TOP_DIR)/9_drt.odb)
+	@$(call top_stage,flow/dem_top/final.tcl,$(TOP_DIR)/10_eco.odb)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb ;
 
@@ -221,23 +239,26 @@ $(TOP_DIR)/layout.png: $(TOP_DIR)/layout.def flow/dem_top/image.py
 top-check: $(TOP_DIR)/6_dplace.odb
 	@$(call top_rules,$<,$(TOP_DIR)/check_floorplan.log)
 
-# CI: constraints of both modes, macros and supply on the globally placed top, and its floorplan rules
+# CI: constraints of both modes, macros and supply on the top's power grid database, and its bump list
 top_ci = echo "CI checks of $(1) with $(2)" && FLOW_COMMON=$(FLOW_COMMON) SLOW_LIBS='$(SLOW_LIBS) $(TOP_MACRO_LIBS)' \
 	STAGE_DONT_USE='$(STAGE_DONT_USE)' STAGE_IN=$(1) STAGE_SDC=$(2) CI_PARTS='$(4)' NUM_CORES=$(TOP_THREADS) \
-	$(TOP_OPENROAD) -log $(3) $(FLOW_COMMON)/ci_checks.tcl > /dev/null || { grep -E "^(pass|FAIL)" $(3); tail -n 5 $(3); exit 1; }
+	$(TOP_OPENROAD) -log $(3) $(FLOW_COMMON)/ci_checks.tcl > /dev/null || { grep -E "^(pass|FAIL)" $(3); tail -n 5 $(3); exit 1; }; \
+	grep -E "^(pass|FAIL)" $(3)
 top_rules = $(TOP_SETTINGS) CHECK_DB=$(1) CHECK_RULES=flow/dem_top/floorplan_rules.tcl \
 	$(TOP_OPENROAD) -log $(2) scripts/check_floorplan.tcl > /dev/null \
 	|| { grep -E "^(pass|FAIL)" $(2); exit 1; }; grep -E "^(pass|FAIL)" $(2)
 
-# The committed bump list must equal the one that the power grid stage has just written.
-ci-top: $(TOP_DIR)/5_gplace.odb
+# CI stops the top at its power grid. The floorplan and scan rules are left to make top-check, because they judge
+# the correlator's cells and the top's own chains, which exist only after global placement, and the top's scan and
+# placement stages would add about 4 minutes to CI's longest path. The committed bump list must equal the one that
+# the power grid stage has just written.
+ci-top: $(TOP_DIR)/3_pdn.odb
 	@$(call top_ci,$<,$(TOP_SDC),$(TOP_DIR)/ci_func.log,layout)
 	@$(call top_ci,$<,$(TOP_SHIFT_SDC),$(TOP_DIR)/ci_shift.log,)
-	@$(call top_rules,$<,$(TOP_DIR)/ci_floorplan.log)
 	@if cmp -s $(TOP_BUMPS) $(TOP_DIR)/dem_top.bumps.toml; then \
 		echo "pass  bumps            $(TOP_BUMPS) equals the power grid stage's list"; \
 	else \
 		echo "FAIL  bumps            $(TOP_BUMPS) differs from $(TOP_DIR)/dem_top.bumps.toml: run make top-bumps and commit it"; \
-		diff $(TOP_BUMPS) $(TOP_DIR)/dem_top.bumps.toml | head -n 10; \
+		{ diff $(TOP_BUMPS) $(TOP_DIR)/dem_top.bumps.toml || true; } | head -n 10; \
 		exit 1; \
 	fi

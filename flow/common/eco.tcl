@@ -1,0 +1,139 @@
+# ECO steps on a routed database, shared by the tile and the top
+
+# Extracted parasitics of both corners
+# The SDC is read again over them, and the parasitics once more after it, since its set_load is timed wrongly
+# until they are. Repair then keeps the extracted parasitics and estimates only the nets that it changes.
+proc eco_read_extracted {} {
+  read_spef -corner slow $::env(SLOW_SPEF)
+  read_spef -corner fast $::env(FAST_SPEF)
+}
+
+proc eco_time_extracted {} {
+  eco_read_extracted
+  read_constraints $::env(STAGE_SDC)
+  set_propagated_clock [all_clocks]
+  eco_read_extracted
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Cells and connections before the ECO
+proc eco_snapshot {} {
+  global eco_cells eco_pins
+  set block [ord::get_db_block]
+  set eco_cells {}
+  foreach inst [$block getInsts] {
+    dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set eco_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set eco_pins [$net getName] [eco_net_pins $net]
+    }
+  }
+}
+
+# Legal placement of new and resized cells
+# Every other cell is locked while the placer runs, so that the routed wires around it stay valid.
+proc eco_place_new_cells {} {
+  global eco_cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_cells $name]
+        && [lindex [dict get $eco_cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets to reroute
+# A net is rerouted when a pin was added or removed, or when one of its cells changed size or place.
+proc eco_touched_nets {} {
+  global eco_cells eco_pins
+  set touched {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $eco_pins $name] || [dict get $eco_pins $name] ne [eco_net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set state [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {![dict exists $eco_cells [$inst getName]] || [dict get $eco_cells [$inst getName]] ne $state} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+proc eco_destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Filler and decap, ahead of the reroute as in the routing stage
+proc eco_fill {} {
+  set fill_masters {}
+  foreach flavour {R L SL} {
+    foreach size {10 6 4 2 1} {
+      lappend fill_masters DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fill_masters
+  check_placement -verbose
+  global_connect
+}
+
+# Reroute of the touched nets
+# The router can stop with DRT-1231 on a pin that lost its access point beside a new cell, on a net that was not
+# touched. That net's wires are then destroyed too and the route starts again, at most three times.
+proc eco_reroute {drc_report} {
+  set block [ord::get_db_block]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -end_incremental
+  for {set attempt 1} {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {incr attempt} {
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    puts "ECO: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
+    eco_destroy_wires [list [$iterm getNet]]
+  }
+  if {![design_is_routed]} {
+    error "unrouted nets after the ECO"
+  }
+  set violations [detailed_route_num_drvs]
+  puts "ECO detailed route: $violations violations"
+  if {$violations > 0} {
+    error "the ECO's detailed route ends with $violations violations, listed in $drc_report"
+  }
+}

@@ -1,0 +1,54 @@
+# Timing ECO on the routed top: repair over extracted parasitics at the slow and fast corners, then a local
+# reroute
+set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/eco.tcl
+source [file join [file dirname [info script]] common.tcl]
+load_stage $::env(STAGE_IN)
+set_top_rc
+set reports [file rootname $::env(STAGE_OUT)]
+
+# Filler out, as in the tile's ECO
+remove_fillers
+estimate_parasitics -placement
+
+eco_time_extracted
+puts "Routed top before the ECO"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+eco_snapshot
+
+# Repair
+# As at global route, scan_en is freed for the hold repair of the scan hops, the delay cells are freed and SLVT
+# is kept out.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+set_dont_use *_ASAP7_75t_SL
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+eco_place_new_cells
+check_macros_fixed
+check_keepout_empty
+
+set touched [eco_touched_nets]
+puts "ECO: [llength $touched] nets to reroute"
+
+# A routed top that needs no repair passes unchanged
+if {[llength $touched] == 0} {
+  file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+  exit
+}
+
+eco_destroy_wires $touched
+eco_fill
+check_supply_pins
+eco_reroute $reports.drc.rpt
+check_antennas -report_file $reports.antenna.rpt
+report_design_area
+
+write_db $::env(STAGE_OUT)

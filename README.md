@@ -96,7 +96,7 @@ Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors against their generator, `signoff run --only lock,design,bench,mutants,coverage` on the top and `lock,design,bench,coverage` on the tile, the four-state run, both levels through global placement with their CI checks, floorplan and scan checks, and `signoff run --early` on the placed tile and the synthesized top |
+| `make ci` | the test command, in three jobs: model self-test, vectors against their generator, `signoff run --only lock,design,bench,mutants,coverage` on the top and the tile, the four-state run, the tile through global placement with its CI checks, floorplan and scan checks and `signoff run --early`, and the top synthesized on the placed tile's views for `signoff run --early` and taken through its power grid for its CI checks and bump list. The top's floorplan and scan rules need its global placement and are left to `make top-check` |
 | `make tile-dplace`, `make top-dplace` | each level through detailed placement, one database per stage in `build/` |
 | `make tile-check`, `make top-check` | floorplan and scan targets on the placed databases |
 | `make tile-gds`, `make tile-final-timing` | the tile routed, extracted and streamed, with its timing by mode and corner |
