@@ -47,11 +47,14 @@ foreach iterm [concat [dict values $tile_pins] $sram_pins] {
 
 # Register and ring trees
 # The trees stay in LVT, as the tile's tree is, so that both scale alike from corner to corner.
+# The clustering exponent is 2. The builder treats the clock gates along the spine as macro sinks, and with the
+# default of 4 its clustering of them did not end within 30 minutes.
 set_dont_use *_ASAP7_75t_SL
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -clustering_exponent 2 \
   -repair_clock_nets
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $::env(STAGE_DONT_USE)

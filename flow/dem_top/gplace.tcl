@@ -15,7 +15,10 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Global placement
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The top's cells fill about a sixth of the free rows, and the placer spreads them only until they are under the
+# target density. At 0.60 the correlator packed into the upper SRAM row against the spine and the lower row stayed
+# empty. At 0.40 it reaches down through the gap between the rows, and lower targets cost its dump paths too much.
+global_placement -timing_driven -density 0.40 -pad_left 1 -pad_right 1
 
 # Scan chains
 # Chains 0 to 3 run from their inputs on the west edge to their outputs on the east edge. The flops are taken in
