@@ -40,7 +40,9 @@ puts "ECO: [llength $touched] nets to reroute"
 
 # A routed top that needs no repair passes unchanged
 if {[llength $touched] == 0} {
+  # The copy takes a new date, or make would find it older than its stamp and run the stage again.
   file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+  file mtime $::env(STAGE_OUT) [clock seconds]
   exit
 }
 
