@@ -1,24 +1,38 @@
-# Own checks: gated flops, SLVT share, scan shift, power ratios and flat timing
+# Own checks: gated flops, SLVT share, scan shift, power ratios, flat timing and floorplan rules
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 2
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 # Inputs
-# Until both levels are routed, the tile is checked after its clock tree and the top after detailed placement,
-# with parasitics estimated from placement. For the routed levels these point at the final databases and at the
-# extracted SPEF files.
-CHECK_TILE_DB ?= $(BUILD)/dem_tile/7_cts.odb
-CHECK_TOP_DB ?= $(BUILD)/dem_top/6_dplace.odb
-CHECK_TILE_SPEF ?= $(CHECKS_DIR)/dem_tile/estimate.spef
-CHECK_TOP_SPEF ?= $(CHECKS_DIR)/dem_top/estimate.spef
-CHECK_TILE_CHAINS ?= $(BUILD)/dem_tile/5_gplace.chains
-CHECK_TOP_CHAINS ?= $(BUILD)/dem_top/5_gplace.chains
+# The checks read the final databases, the flow's netlists of them and the extracted SPEF files once both levels
+# are routed, or with CHECK_STAGE=final. Before that, or with CHECK_STAGE=placed, they read the tile after its
+# clock tree and the top after detailed placement, with netlists written here and parasitics estimated from
+# placement. In the SPEF names, % stands for the corner (slow, typical or fast).
+CHECK_STAGE ?= $(if $(and $(wildcard $(TILE_DIR)/6_final.odb),$(wildcard $(TOP_DIR)/6_final.odb)),final,placed)
+ifeq ($(CHECK_STAGE),final)
+CHECK_TILE_DB ?= $(TILE_DIR)/6_final.odb
+CHECK_TOP_DB ?= $(TOP_DIR)/6_final.odb
+CHECK_TILE_NETLIST ?= $(TILE_DIR)/6_final.v
+CHECK_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+CHECK_TILE_SPEF ?= $(TILE_DIR)/6_final_%.spef
+CHECK_TOP_SPEF ?= $(TOP_DIR)/6_final_%.spef
+else ifeq ($(CHECK_STAGE),placed)
+CHECK_TILE_DB ?= $(TILE_DIR)/7_cts.odb
+CHECK_TOP_DB ?= $(TOP_DIR)/6_dplace.odb
 CHECK_TILE_NETLIST ?= $(CHECKS_DIR)/dem_tile/netlist.v
 CHECK_TOP_NETLIST ?= $(CHECKS_DIR)/dem_top/netlist.v
+CHECK_TILE_SPEF ?= $(CHECKS_DIR)/dem_tile/estimate.spef
+CHECK_TOP_SPEF ?= $(CHECKS_DIR)/dem_top/estimate.spef
+else
+$(error CHECK_STAGE is $(CHECK_STAGE), not final or placed)
+endif
+CHECK_TILE_CHAINS ?= $(TILE_DIR)/5_gplace.chains
+CHECK_TOP_CHAINS ?= $(TOP_DIR)/5_gplace.chains
 CHECK_POWER_DIR ?= $(CHECKS_DIR)/power
 CHECK_POWER_CASES ?= tests/cases
-CHECK_PARASITICS = $(if $(filter %/estimate.spef,$(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF)),parasitics estimated from placement,extracted parasitics)
+CHECK_PARASITICS = $(if $(filter %/estimate.spef,$(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF)),estimated,extracted)
+check_spef = $(subst %,$(2),$(CHECK_$(1)_SPEF))
 
 # Libraries and views
 CHECK_SRAM_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
@@ -27,13 +41,13 @@ CHECK_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF_D
 CHECK_SRAM_MODELS := tb/fakeram7_256x32.v tb/fakeram_256x64.v
 
 .PHONY: own-checks check-netlists gated-flops slvt-share scan-shift scan-shift-tile scan-shift-top power-reports \
-	flat-timing
+	latency-lanes latency-lanes-rtl flat-timing floorplan-rules
 
-own-checks: gated-flops slvt-share scan-shift power-reports flat-timing
+own-checks: gated-flops slvt-share scan-shift power-reports latency-lanes flat-timing floorplan-rules
 
-# Netlists and parasitic estimates
-# The databases belong to the flow of each level, so they are read here and never made: a missing one fails,
-# and a netlist is written again only when its database or the script is newer.
+# Netlists and parasitics
+# The databases belong to the flow of each level, so they are read here and never made: a missing one fails.
+# On the placed levels a netlist and an estimate are written again only when the database or the script is newer.
 # $(call check_netlist,LEVEL,DATABASE,SDC,LIBRARIES)
 check_netlist = mkdir -p $(CHECKS_DIR)/$(1) && \
 	if [ ! -f $(2) ]; then echo "FAIL   netlist      $(2) does not exist"; exit 1; fi && \
@@ -47,9 +61,18 @@ check_netlist = mkdir -p $(CHECKS_DIR)/$(1) && \
 		|| { tail -n 20 $(CHECKS_DIR)/$(1)/netlist.log; echo "FAIL   netlist      $(2) could not be written out"; exit 1; }; \
 	fi
 
+ifeq ($(CHECK_STAGE),final)
+check-netlists:
+	@mkdir -p $(CHECKS_DIR)
+	@for file in $(CHECK_TILE_DB) $(CHECK_TOP_DB) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
+		$(foreach corner,slow typical fast,$(call check_spef,TILE,$(corner)) $(call check_spef,TOP,$(corner))); do \
+		[ -f $$file ] || { echo "FAIL   netlist      $$file does not exist"; exit 1; }; \
+	done
+else
 check-netlists:
 	@$(call check_netlist,dem_tile,$(CHECK_TILE_DB),$(TILE_SDC),$(SLOW_LIBS))
 	@$(call check_netlist,dem_top,$(CHECK_TOP_DB),$(TOP_SDC),$(SLOW_LIBS) $(TOP_MACRO_LIBS))
+endif
 
 # Cell census of one level: $(call census,CHECK,DATABASE,LEVEL,BLOCK REPORTS)
 census = mkdir -p $(CHECKS_DIR) && FLOW_HOME=$(FLOW_HOME) CHECK_LIBS='$(SLOW_LIBS)' CHECK_LEFS='$(CHECK_LEFS)' \
@@ -81,19 +104,32 @@ scan-shift-top: check-netlists
 		--block dem_tile $(CHECK_TILE_NETLIST) $(CHECK_TILE_CHAINS) --models $(CHECK_SRAM_MODELS) \
 		--out $(CHECKS_DIR)/scan_shift.dem_top
 
-# Full, idle and partial-load power at the typical corner, with activity from the bench on the RTL
+# Full, idle and partial-load power at the typical corner, with the activity of every net from the bench's vectors
+# on the netlists. CHECK_POWER_ACTIVITY=rtl maps the bench's activity on the RTL onto the netlists' registers by name.
+CHECK_POWER_ACTIVITY ?= gate
 power-reports: check-netlists
 	@python3 scripts/power_reports.py --top-netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
-		--top-spef $(CHECK_TOP_SPEF) --tile-spef $(CHECK_TILE_SPEF) --parasitics '$(CHECK_PARASITICS)' \
+		--top-spef $(call check_spef,TOP,typical) --tile-spef $(call check_spef,TILE,typical) \
+		--parasitics '$(if $(filter estimated,$(CHECK_PARASITICS)),parasitics estimated from placement,extracted parasitics)' \
 		--sdc $(TOP_SDC) --cases $(CHECK_POWER_CASES) --libs $(TILE_LIBS_typical) $(CHECK_SRAM_LIBS) \
-		--out $(CHECK_POWER_DIR)
+		--activity $(CHECK_POWER_ACTIVITY) --jobs $(CHECK_THREADS) --out $(CHECK_POWER_DIR)
+
+# Latency of each of the 32 lanes, one full-scale sample a lane, on the netlists of both levels and on the RTL
+latency-lanes: check-netlists
+	@python3 scripts/latency_lanes.py --top-netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
+		--libs $(TILE_LIBS_typical) --label '$(CHECK_STAGE) levels' --jobs $(CHECK_THREADS) \
+		--out $(CHECKS_DIR)/latency_lanes
+
+latency-lanes-rtl:
+	@python3 scripts/latency_lanes.py --rtl --jobs $(CHECK_THREADS) --out $(CHECKS_DIR)/latency_lanes.rtl
 
 # Flat timing of the top with its tiles, one corner a session: setup and hold at the slow corner, hold at the
-# fast one. Both sessions run before the verdict.
+# fast one. Each session reads that corner's parasitics, and both run before the verdict.
 # $(call flat_timing,CORNER,LIBRARIES)
 flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(2) $(CHECK_SRAM_LIBS)' FLAT_SDC=$(TOP_SDC) \
-	FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_REPORT=$(CHECKS_DIR)/flat_timing.$(1).rpt \
+	FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PARASITICS=$(CHECK_PARASITICS) \
+	FLAT_TILE_SPEF=$(call check_spef,TILE,$(1)) FLAT_TOP_SPEF=$(call check_spef,TOP,$(1)) \
+	FLAT_REPORT=$(CHECKS_DIR)/flat_timing.$(1).rpt \
 	sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing.$(1).log 2>&1; \
 	status=$$?; grep -E "^(info|PASS|FAIL)|^Error" $(CHECKS_DIR)/flat_timing.$(1).log | tee -a $(CHECKS_DIR)/flat_timing.txt; \
 	if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(CHECKS_DIR)/flat_timing.$(1).log; then \
@@ -102,8 +138,20 @@ flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(2) $(CHECK_SRAM_LIBS)' FLAT_SDC=$(TO
 	[ $$status -eq 0 ]
 
 flat-timing: check-netlists
-	@echo "flat_timing: $(CHECK_PARASITICS)" | tee $(CHECKS_DIR)/flat_timing.txt
+	@echo "flat_timing: $(CHECK_STAGE) levels, $(CHECK_PARASITICS) parasitics, SRAMs on their typical-only view" | tee $(CHECKS_DIR)/flat_timing.txt
 	@slow=0; fast=0; \
 	{ $(call flat_timing,slow,$(SLOW_LIBS)); } || slow=1; \
 	{ $(call flat_timing,fast,$(TILE_LIBS_fast)); } || fast=1; \
 	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
+
+# Floorplan and scan rules of both levels on the databases above, among them the tile's utilization and the
+# widths of the top's channels. Both levels are checked before the verdict.
+floorplan-rules:
+	@mkdir -p $(CHECKS_DIR)
+	@for database in $(CHECK_TILE_DB) $(CHECK_TOP_DB); do \
+		[ -f $$database ] || { echo "FAIL  floorplan        $$database does not exist"; exit 1; }; done
+	@tile=0; top=0; \
+	( $(call floorplan_check,$(CHECK_TILE_DB),flow/dem_tile/floorplan_rules.tcl,$(CHECKS_DIR)/floorplan.dem_tile.log,$(TILE_SETTINGS)) ) \
+		|| tile=1; \
+	( $(call top_rules,$(CHECK_TOP_DB),$(CHECKS_DIR)/floorplan.dem_top.log) ) || top=1; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]

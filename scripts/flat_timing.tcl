@@ -1,6 +1,7 @@
 # Flat timing of dem_top with its eight tiles at one corner, functional mode
 set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
+set extracted [expr {$::env(FLAT_PARASITICS) eq "extracted"}]
 
 foreach library $::env(FLAT_LIBS) {
   read_liberty $library
@@ -38,15 +39,64 @@ dict for {net count} $sinks {
 set ::clock_tree_built [expr {$widest <= 64}]
 read_sdc $::env(FLAT_SDC)
 set clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# The SDC's set_load reaches the top's output nets only after their parasitics are read again.
+read_spef $::env(FLAT_TOP_SPEF)
 
 set channel [open $report w]
 puts $channel "corner $corner"
 puts $channel "clocks $clocks"
+puts $channel "parasitics $::env(FLAT_PARASITICS)"
 puts $channel "widest_clock_net $widest_net $widest"
 close $channel
 
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+
+# Annotation
+# The parasitics must cover every driver that has a load. Nets that cross a tile boundary are split between two
+# files and count as partly annotated, and outputs that drive nothing (unused SRAM read bits, dummy clock loads)
+# have no parasitics at all, so neither is counted.
+proc has_load {pin} {
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set channel [open $report a]
+puts $channel $annotation
+close $channel
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  error "report_parasitic_annotation printed no count of unannotated drivers"
+}
+set unannotated {}
+set listing 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ unannotated} $name]} {
+    set listing 1
+  } elseif {[string match Found* $name]} {
+    set listing 0
+  } elseif {$listing && $name ne ""} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [has_load $pin]} {
+      lappend unannotated $name
+    }
+  }
+}
 
 # Paths across the tile boundaries, by kind of port
 set classes {
@@ -93,27 +143,46 @@ close $channel
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "%-6s %-12s %s, %s clocks: worst setup %.1f ps, worst hold %.1f ps over the whole design" \
-  info flat_timing $corner $clocks $setup_wns $hold_wns]
+puts [format "%-6s %-12s %s, %s clocks, %s parasitics: worst setup %.1f ps, worst hold %.1f ps over the whole design" \
+  info flat_timing $corner $clocks $::env(FLAT_PARASITICS) $setup_wns $hold_wns]
 if {!$::clock_tree_built} {
   puts [format "%-6s %-12s %s: clock net %s reaches %d registers, so clocks are ideal" \
     info flat_timing $corner $widest_net $widest]
 }
+puts [format "%-6s %-12s %s: %d drivers with a load but no parasitics %s" \
+  info flat_timing $corner [llength $unannotated] [lrange $unannotated 0 4]]
 
 # Setup is judged at the slow corner, hold at both
-set judged [expr {$corner eq "slow" ? {max setup min hold} : {min hold}}]
 set failed 0
+proc verdict {ok message} {
+  global failed
+  if {!$ok} {
+    set failed 1
+  }
+  puts [format "%-6s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] flat_timing $message]
+}
+set judged [expr {$corner eq "slow" ? {max setup min hold} : {min hold}}]
 foreach {delay check} $judged {
   set slack [dict get $worst $delay]
   if {$slack eq ""} {
     error "no $check path crosses a tile boundary"
   }
-  set verdict [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
-  if {$verdict ne "PASS"} {
-    set failed 1
+  verdict [expr {$slack >= 0.0}] [format "%s %s across tile boundaries: worst slack %.1f ps, limit at least 0 ps (%s clocks)" \
+    $corner $check $slack $clocks]
+}
+
+# The routed levels are judged as a whole as well, and only on their trees and extracted parasitics. Inside a
+# tile, the flat run is the one place where its registers see the top's own clock arrival.
+if {$extracted} {
+  verdict $::clock_tree_built [format "%s clocks propagated: widest clock net %s reaches %d registers, at most 64" \
+    $corner $widest_net $widest]
+  verdict [expr {[llength $unannotated] == 0}] [format "%s parasitics: %d drivers with a load but no parasitics %s" \
+    $corner [llength $unannotated] [lrange $unannotated 0 4]]
+  foreach {delay check} $judged {
+    set slack [expr {$delay eq "max" ? $setup_wns : $hold_wns}]
+    verdict [expr {$slack >= 0.0}] [format "%s %s over the whole design: worst slack %.1f ps, limit at least 0 ps" \
+      $corner $check $slack]
   }
-  puts [format "%-6s %-12s %s %s across tile boundaries: worst slack %.1f ps, limit at least 0 ps (%s clocks)" \
-    $verdict flat_timing $corner $check $slack $clocks]
 }
 if {$failed} {
   exit 1
