@@ -25,7 +25,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 detailed_route \
   -output_drc $reports.drc.rpt \
   -output_maze $reports.maze.log \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 # Antennas
