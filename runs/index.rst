@@ -26,5 +26,8 @@ violations.
 12  top on run 11's views      global route         +0.1      0        −10.3 FF   0         n/a    n/a             routing
 13  review cases, model        model study          n/a       n/a      n/a        n/a       n/a    n/a             review cases
 14  own checks                 placed netlists      +232      n/a      +2.8 (FF)  n/a       n/a    n/a             own checks
+15  tile, frozen RTL           GDS, views           +48.6     0        +9.3 (FF)  0         0      8,190 (die)     full pass
+16  tile sign-off, whole       sign-off run         +48.6     0        +9.3 (FF)  n/a       0      4,732 (cells)   full pass
+17  tile sign-off, recorded    SIGNOFF PASS         +48.6     0        +9.3 (FF)  n/a       0      4,732 (cells)   full pass
+18  top on run 15's views      global route         +0.1      0        −4.7 (SS)  0         n/a    93,709 (die)    full pass
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================
-

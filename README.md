@@ -17,39 +17,49 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. RTL, model, bench, coverage and mutants are complete and
-run in CI. The tile is routed to a GDS and its first full sign-off run passes every
-check except those listed below; the top has its clock tree and global route, and its
-detailed route was still running when these figures were taken. Every open item is a
-row in `signoff/pending`.
+The design is not signed off. The RTL is frozen at commit cf2556a. The tile passes its
+whole sign-off run (`SIGNOFF PASS`, run 17) in both modes. The top has its clock tree
+and global route on the routed tile's views (run 18); its detailed route was running
+when these figures were taken, so it has no GDS and no sign-off run yet. Every open
+item is a row in `signoff/pending`.
 
-Figures come from the runs in [runs/](runs/index.rst). Function figures are from
-commit f2e249a and later (`signoff run --only bench,mutants,coverage`); the tile's
-routed figures are from its first routed run (run 11, RTL of commit cd45deb, flow as
-committed with this README); the top's from run 12.
+Figures come from the runs in [runs/](runs/index.rst), made from the committed flow at
+this README's commit and the RTL of commit cf2556a: the tile from run 15 (flow) and run
+17 (sign-off), the top from run 18. Function figures are from `signoff run --only
+bench,mutants,coverage` on the same RTL. Figures that rest on the SRAMs' typical-only
+model, or on parasitics estimated from placement, are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 4 samples a cycle a channel | 4.00 | bench `workload` |
-| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles, spread 0 over 32 lanes | bench `workload` |
+| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the routed tile under the placed top |
 | bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels | `signoff run --only bench` |
-| coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | `signoff run --only coverage` |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable) |
-| mutants, tile draw | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run signoff/dem_tile.toml --only mutants` (survivors: four shaper terms that no reachable state exercises, and a gate enable term that saves power only) |
-| four-state run after reset | no unknown output | 1,901 cycles known | `make four-state` |
-| tile setup at SS, 5% OCV, 33 ps | no negative slack | +49.0 ps routed, extracted | run 11 |
-| tile hold at SS and FF, 8 ps | no negative slack | +14.5 ps SS, +3.5 ps FF, extracted | run 11 |
-| tile DRC after detailed route | none | 0 router violations; sign-off DRC passes apart from its pending row | run 11 |
-| top setup at SS | no negative slack | +6.0 ps after the tree, +0.1 ps at global route | run 12 |
-| top hold at SS and FF | no negative slack | −6.0 ps SS, −10.3 ps FF at global route | run 12 (open) |
-| top channels | at most 12 µm | spine 11.88, strip 2.16, channels 5.78 to 6.21 µm | floorplan check, run 10 |
-| outline | about 3.5 times as wide as tall | 597.2 by 170.6 µm, 3.50 | run 10 |
-| SLVT share | at most 32% of cells | 0.20% (tile after its tree, placed top) | `make slvt-share` |
-| gated flops | at least 90% | 99.7% of 32,414 | `make gated-flops` |
-| idle power | at most 15% of full load | 2.4% (estimate, placed netlists) | `make power-reports` |
-| two channels with calibration | at most 40% of full load | 27.8% (estimate, placed netlists) | `make power-reports` |
-| static IR drop | 2.5% (0.7% tile, 1.8% top) | tile run in sign-off, top not run | run 11 |
+| coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; tile 100% | `signoff run --only coverage` |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
+| mutants, tile draw | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run signoff/dem_tile.toml --only mutants` (survivors: four shaper terms that no reachable state exercises, and a gate enable term that the four-state run catches) |
+| four-state run after reset | no unknown output | 2,501 cycles known; muted lane clocks held in 5,444 tile cycles | `make four-state` |
+| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF | run 17 |
+| tile setup at SS, 5% OCV, 33 ps | no negative slack | +48.6 ps, extracted | run 17 |
+| tile hold at SS and FF, 8 ps | no negative slack | +31.8 ps SS, +9.3 ps FF, extracted | run 17 |
+| tile clock slew and port skew | 60 ps at TT, 55.6 ps | 30.4 ps, 35.1 ps | run 17 |
+| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | run 17 |
+| tile static IR drop | 0.7% | 0.35% VDD, 0.34% VSS | run 17 |
+| outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
+| outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 18 |
+| top setup at SS | no negative slack | −1.1 ps after the tree, +0.1 ps at global route | run 18 (open) |
+| top hold at SS and FF | no negative slack | −4.7 ps SS, +3.5 ps FF at global route | run 18 (open) |
+| top channels | at most 12 µm | spine 11.88, strip 2.16, channels 5.78 to 6.21 µm | floorplan check |
+| SLVT share | at most 32% of cells | 0.17% (routed tile, top at global route) | `make slvt-share` |
+| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops` |
+| idle power | at most 15% of full load | 5.2% (estimate, placed netlists, gate-level activity) | `make power-reports` |
+| two channels with calibration | at most 40% of full load | 30.6% (estimate, placed netlists, gate-level activity) | `make power-reports` |
+| top static IR drop | 1.8% | not run | open |
 | size | about 207,000 cells | about 259,000 cells in synthesis (30,329 a tile, 16,104 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 15 |
+
+## RTL freeze
+
+The RTL is frozen at commit cf2556a. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## What is closed and what is open
 
@@ -58,34 +68,29 @@ Closed:
 - specification, interface, integration notes and the review table (findings R1 to R18);
 - Python reference model with its self-test and a convergence study of the calibration
   loop, including zero-sum element errors at three segment boundaries (run 13);
-- full-size RTL of both levels; the correlator settles for 30 cycles after each channel
-  change, so a receiver may take up to 32 cycles to follow `obs_chan` (R18);
-- the self-checking bench (12 runs, about 6 s together) passing on the RTL at both
-  levels, with a mute in each of the ten cycles after reset, a receiver that returns the
-  old channel's errors through every switch, and a simulation assertion on every tile's
-  lane gate (R17);
-- coverage and mutants of the top in CI, and the four-state Icarus run;
-- gate-level simulation of the tile's synthesized and first routed netlists from random
-  initial states, once the bench raised both resets as events at power-up;
-- own checks with make targets (`make own-checks`): gated flops, SLVT share, scan shift
-  through all 36 chains, idle and partial power, flat timing; each seen to fail on a
-  broken input (run 14);
-- the tile routed to a GDS with extracted timing met at SS and FF.
+- full-size RTL of both levels, frozen; the MSB shaper's states are 5 bits, with the
+  bound of ±14 proved in the specification and checked by a simulation assertion;
+- the self-checking bench (12 runs) passing on the RTL at both levels, and on the
+  tile's synthesized and final netlists from random initial states;
+- the four-state Icarus run, which also holds every muted tile's lane clock still;
+- the tile: routed to GDS and signed off by a whole run of the command (run 17);
+- own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
+  share, scan shift through every chain, latency per lane, power ratios, flat timing and
+  the floorplan rules;
+- `make signoff` and `make views` written; CI in about 20 minutes of work on a quiet
+  machine (34 minutes measured under load).
 
 Open:
 
-- the tile's sign-off: its first routed run failed on clock slew at TT (105 ps against
-  60 on 21 pins), port buffers and two crossing entries; the flow now buffers every
-  port, adds clock repeaters and lists the crossings, and the tile routed with those
-  changes has not had a whole run yet (`signoff/pending` gives each check's state);
-- the top's detailed route, ECO of its hold misses, GDS, and its whole sign-off run;
-- flat timing, power and the other own checks on the final netlists;
-- the hand-off views (`make views`) and `make signoff`;
-- a mutant that holds a tile's coarse gate open changes only power, and the idle power
-  report does not catch it either (13.7% with every tile flop ungated, run 14);
-- the tile's cell count is 42% above the plan's 24,000, and the whole design 39% above
-  the requirement's estimate of 207,000; about half of the excess is the calibration mask
-  and the other dither sign's correction in every lane (design review R12, R13).
+- the top's detailed route, its hold ECO (the stage exists, `make top-eco`), GDS and
+  whole sign-off run; the top's figures above are from global route;
+- the own checks on the final top: flat timing with extracted parasitics, power with
+  extracted parasitics, the top's scan chains and latency on its final netlist;
+- `make views` and a whole `make signoff` from a clean checkout;
+- the tile's tree is deep (380 to 509 ps at SS): the builder treats the 65 fine gates on
+  `clk` as macro sinks and balances every branch to the deepest one (run 15);
+- the top's detailed route was slow in every attempt (about an hour for its first pass
+  on four threads); its violations by type and place were not read yet.
 
 ## Building
 
@@ -100,7 +105,10 @@ Verilog, KLayout and Python 3.11.
 | `make tile-dplace`, `make top-dplace` | each level through detailed placement, one database per stage in `build/` |
 | `make tile-check`, `make top-check` | floorplan and scan targets on the placed databases |
 | `make tile-gds`, `make tile-final-timing` | the tile routed, extracted and streamed, with its timing by mode and corner |
-| `make own-checks` | gated flops, SLVT share, scan shift, power ratios and flat timing |
+| `make top-grt`, `make top-eco`, `make top-gds` | the top on the routed tile's views: clock tree, global route, detailed route, the hold ECO on the routed database, and the GDS merged with the tile's |
+| `make own-checks` | gated flops, SLVT share, scan shift, power ratios from gate-level activity, latency per lane, flat timing and the floorplan rules; on the final databases once both levels have one |
+| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each with `--record`, and the own checks; lists every part that failed |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and resolved SDC by mode of each level, in `build/views/` |
 | `make four-state` | the four-state Icarus run after reset |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases/` |
 | `python3 model/converge.py` | the calibration convergence study (time-compressed, as it prints) |
