@@ -130,6 +130,128 @@ Detailed route was started on eight threads and was still in its first pass when
 record was written (6,207 violations at 50%). The top therefore has no GDS, no
 extracted timing and no sign-off run yet.
 
+Worst top paths at global route
+-------------------------------
+
+These are the top's worst paths in ``func`` at global route (run 18), one session for
+each corner, over global-route parasitics and the tile's routed views. The routed top's
+paths replace them once it is extracted.
+
+Setup at SS. The dump register is clocked late behind its gate, the broadcast register
+early on a free branch::
+
+    Startpoint: u_correlator.dump_value[17]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_broadcast.weight_data[18]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+    
+    Fanout    Cap   Slew  Delay   Time   Description
+    -------------------------------------------------------------------------
+                            0.0    0.0   clock clk (rise edge)
+                          867.4  867.4   clock network delay (propagated)
+                    22.8    0.0  867.4 ^ u_correlator.dump_value[17]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.6   32.7   66.9  934.4 v u_correlator.dump_value[17]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         1    0.9   37.4  114.1 1048.4 v hold5590/Y (HB4xp67_ASAP7_75t_R)
+         2    4.1   56.8   36.5 1085.0 ^ _11902_/Y (INVx1_ASAP7_75t_L)
+        32   32.3   93.4   53.9 1138.8 ^ u_correlator.u_write0/place3333/Y (BUFx4f_ASAP7_75t_SL)
+        53   49.3  116.0   66.1 1205.0 ^ u_correlator.u_write0/place3332/Y (BUFx6f_ASAP7_75t_L)
+         2    1.4   57.0   99.1 1304.0 v u_correlator.u_write0/_1424_/Y (NOR2x1_ASAP7_75t_L)
+         1    1.1   20.8   50.1 1354.1 v u_correlator.u_write0/_1456_/Y (AO32x1_ASAP7_75t_L)
+         1    0.9   16.7   38.3 1392.4 v u_correlator.u_write0/_1464_/Y (OA221x2_ASAP7_75t_L)
+         2    4.3   33.7   48.2 1440.6 v u_correlator.u_write0/_1477_/Y (OA211x2_ASAP7_75t_L)
+         1    0.7   12.2   33.3 1473.9 v u_correlator.u_write0/_1478_/Y (OR2x2_ASAP7_75t_L)
+         5    5.9   57.1   48.6 1522.5 v u_correlator.u_write0/_1479_/Y (AO21x1_ASAP7_75t_L)
+         2    2.9   31.2   46.7 1569.3 v u_correlator.u_write0/_1580_/Y (AO21x1_ASAP7_75t_L)
+         8    8.0   48.1   63.9 1633.2 v u_correlator.u_write0/_1657_/Y (OR3x2_ASAP7_75t_L)
+         7    6.4   57.4   60.0 1693.2 v u_correlator.u_write0/_1659_/Y (AO32x1_ASAP7_75t_SL)
+         2    1.9   22.8   54.2 1747.4 v u_correlator.u_write0/_1720_/Y (OA211x2_ASAP7_75t_L)
+         1    1.6   25.0   40.9 1788.3 v u_correlator.u_write0/_1721_/Y (OR3x1_ASAP7_75t_L)
+         1    0.7   16.3   27.6 1815.8 v _12049_/Y (AO21x1_ASAP7_75t_L)
+                    16.3    0.1 1815.9 v u_broadcast.weight_data[18]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                1815.9   data arrival time
+    
+                         1111.0 1111.0   clock clk (rise edge)
+                          716.7 1827.7   clock network delay (propagated)
+                          -33.0 1794.7   clock uncertainty
+                           38.4 1833.1   clock reconvergence pessimism
+                                1833.1 ^ u_broadcast.weight_data[18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                          -17.1 1816.0   library setup time
+                                1816.0   data required time
+    -------------------------------------------------------------------------
+                                1816.0   data required time
+                                -1815.9   data arrival time
+    -------------------------------------------------------------------------
+                                   0.1   slack (MET)
+
+Hold at SS, from a free register of the alignment stage into the gated accumulator
+input, which the tree reaches 192 ps later::
+
+    Startpoint: aligned_err[36]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_correlator.u_accumulators.prior_err[36]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: min
+    
+    Fanout    Cap   Slew  Delay   Time   Description
+    -------------------------------------------------------------------------
+                            0.0    0.0   clock clk (rise edge)
+                          716.6  716.6   clock network delay (propagated)
+                    18.5    0.0  716.6 ^ aligned_err[36]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.6   32.9   60.3  776.9 ^ aligned_err[36]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         5   27.6  125.9   49.9  826.8 ^ place3897/Y (BUFx3_ASAP7_75t_L)
+         2    1.0   40.7   56.9  883.7 v _13337_/Y (INVx1_ASAP7_75t_L)
+                    40.7    0.0  883.7 v u_correlator.u_accumulators.prior_err[36]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                 883.7   data arrival time
+    
+                            0.0    0.0   clock clk (rise edge)
+                          908.4  908.4   clock network delay (propagated)
+                            8.0  916.4   clock uncertainty
+                          -38.4  878.0   clock reconvergence pessimism
+                                 878.0 ^ u_correlator.u_accumulators.prior_err[36]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L
+                           10.4  888.4   library hold time
+                                 888.4   data required time
+    -------------------------------------------------------------------------
+                                 888.4   data required time
+                                -883.7   data arrival time
+    -------------------------------------------------------------------------
+                                  -4.7   slack (VIOLATED)
+
+Hold at FF::
+
+    Startpoint: aligned_err[36]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_correlator.u_accumulators.prior_err[36]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: min
+    
+    Fanout    Cap   Slew  Delay   Time   Description
+    -------------------------------------------------------------------------
+                            0.0    0.0   clock clk (rise edge)
+                          449.0  449.0   clock network delay (propagated)
+                    11.4    0.0  449.0 ^ aligned_err[36]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.8   17.4   32.2  481.2 ^ aligned_err[36]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         5   28.0   57.5   19.0  500.2 ^ place3897/Y (BUFx3_ASAP7_75t_L)
+         2    1.2   25.9   45.3  545.4 v _13337_/Y (INVx1_ASAP7_75t_L)
+                    25.9    0.0  545.5 v u_correlator.u_accumulators.prior_err[36]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                 545.5   data arrival time
+    
+                            0.0    0.0   clock clk (rise edge)
+                          551.1  551.1   clock network delay (propagated)
+                            8.0  559.1   clock uncertainty
+                          -24.5  534.6   clock reconvergence pessimism
+                                 534.6 ^ u_correlator.u_accumulators.prior_err[36]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L
+                            7.4  542.0   library hold time
+                                 542.0   data required time
+    -------------------------------------------------------------------------
+                                 542.0   data required time
+                                -545.5   data arrival time
+    -------------------------------------------------------------------------
+                                   3.5   slack (MET)
+
 Own checks on these databases
 -----------------------------
 

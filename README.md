@@ -8,7 +8,7 @@ element's error from the observation receiver and feeds a correction back into t
 binary segment. The block is built on ASAP7 as eight copies of one channel tile
 (`dem_tile`) under a top level (`dem_top`) with four SRAMs.
 
-![Placed top level](runs/layout_top.png)
+![Placed top level (run 18)](runs/layout_top.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), integration notes in
