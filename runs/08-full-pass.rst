@@ -256,10 +256,11 @@ Own checks on these databases
 -----------------------------
 
 With the routed tile and the top at global route (parasitics estimated for the top):
-gated flops 99.7% of 31,454 (99.9% in the tile), SLVT 0.17% of 288,050 cells, and the
-tile's four chains shift (865, 863, 863 and 861 flops). Latency per lane, on the routed
-tile's netlist under the placed top, is 8 cycles in all 32 lanes, and a netlist with one
-more stage on one lane fails the check. Power from gate-level activity of the placed
+gated flops 99.7% of 31,454 (99.9% in the tile), SLVT 0.17% of 288,050 cells, all 36
+chains shift (the tile's four hold 865, 863, 863 and 861 flops, the top's 960, 949, 949
+and 949 cells), the tile covers 60.9% of its core, and the top's channels are 5.72 to
+6.16 µm wide. Latency per lane, on the routed tile's netlist under the placed top, is 8
+cycles in all 32 lanes, and a netlist with one more stage on one lane fails the check. Power from gate-level activity of the placed
 netlists reads idle at 5.2% and two channels with calibration at 30.6% of full-load
 standard-cell power (128.3 mW). These are estimates: the parasitics come from
 placement, and the simulation has no delays, so glitches are not counted. The earlier
@@ -270,6 +271,6 @@ so the gate-level activity is now the default.
 Not checked
 -----------
 
-Flat timing with extracted parasitics, the top's scan chains, and power and latency on
-the final top all wait for the top's final database. ``make views`` and a whole ``make
+Flat timing with extracted parasitics, and power and latency on the final top, all wait
+for the top's final database. ``make views`` and a whole ``make
 signoff`` from a clean checkout have not run.

@@ -48,7 +48,7 @@ model, or on parasitics estimated from placement, are marked as estimates.
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 18 |
 | top setup at SS | no negative slack | −1.1 ps after the tree, +0.1 ps at global route | run 18 (open) |
 | top hold at SS and FF | no negative slack | −4.7 ps SS, +3.5 ps FF at global route | run 18 (open) |
-| top channels | at most 12 µm | spine 11.88, strip 2.16, channels 5.78 to 6.21 µm | floorplan check |
+| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.9% routed | `make floorplan-rules`, run 18 |
 | SLVT share | at most 32% of cells | 0.17% (routed tile, top at global route) | `make slvt-share` |
 | gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops` |
 | idle power | at most 15% of full load | 5.2% (estimate, placed netlists, gate-level activity) | `make power-reports` |
