@@ -268,9 +268,18 @@ method, which maps the RTL's register activity by name and lets OpenSTA propagat
 rest, read 242.3 mW at full load, almost all of the difference in combinational power,
 so the gate-level activity is now the default.
 
+The tile's hand-off views were written by the rules of ``make views`` (GDS, LEF,
+netlist, Liberty and SPEF at SS, TT and FF, and one SDC for each mode). The resolved
+SDC, which needs no helper file, gives the same slacks as the mode's own SDC::
+
+    PASS   resolved_sdc dem_tile_func.sdc: setup 48.58 ps, hold 31.83 ps, TNS 0.00 ps, with the mode's SDC 48.58, 31.83 and 0.00 ps
+    PASS   resolved_sdc dem_tile_shift.sdc: setup 4783.81 ps, hold 31.83 ps, TNS 0.00 ps, with the mode's SDC 4783.81, 31.83 and 0.00 ps
+
+The three SPEF files are the same, since the platform has one set of extraction rules.
+
 Not checked
 -----------
 
 Flat timing with extracted parasitics, and power and latency on the final top, all wait
-for the top's final database. ``make views`` and a whole ``make
-signoff`` from a clean checkout have not run.
+for the top's final database, and so do the top's views. A whole ``make signoff`` from a
+clean checkout has not run.

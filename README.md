@@ -86,7 +86,8 @@ Open:
   whole sign-off run; the top's figures above are from global route;
 - the own checks on the final top: flat timing with extracted parasitics, power with
   extracted parasitics, the top's scan chains and latency on its final netlist;
-- `make views` and a whole `make signoff` from a clean checkout;
+- the top's hand-off views (the tile's are written by `make views`' rules, run 15) and a
+  whole `make signoff` from a clean checkout;
 - the tile's tree is deep (380 to 509 ps at SS): the builder treats the 65 fine gates on
   `clk` as macro sinks and balances every branch to the deepest one (run 15);
 - the top's detailed route was slow in every attempt (about an hour for its first pass
