@@ -126,9 +126,14 @@ SRAM arcs rest on their typical-only model with a 10% derate, so the top's slack
 SRAM paths are estimates. The hold miss at SS is left to the ECO stage on the routed
 database, which now exists (``make top-eco``).
 
-Detailed route was started on eight threads and was still in its first pass when this
-record was written (6,207 violations at 50%). The top therefore has no GDS, no
-extracted timing and no sign-off run yet.
+Detailed route was started on eight threads. Its first pass took about 50 minutes and
+ended with 10,823 violations (the tile's had 8,816 and cleared), and the second pass was
+running when this record was written. The top therefore has no GDS, no extracted timing
+and no sign-off run yet. The router's report of where those violations lie was not read.
+One suspect for the slow route is the top's grid: it joins every M7 strap (4.32 µm
+pitch) to every M2 rail that it crosses, which a count on the grid stage's database puts
+at 18,011 via stacks from M2 to M7. Each stack also takes M3 to M6 where it stands, in
+the spine, the centre column and the channels, where the top's own signals route.
 
 Worst top paths at global route
 -------------------------------
