@@ -23,8 +23,9 @@ and global route on the routed tile's views (run 18); its detailed route was run
 when these figures were taken, so it has no GDS and no sign-off run yet. Every open
 item is a row in `signoff/pending`.
 
-Figures come from the runs in [runs/](runs/index.rst), made from the committed flow at
-this README's commit and the RTL of commit cf2556a: the tile from run 15 (flow) and run
+Figures come from the runs in [runs/](runs/index.rst), made from the flow as committed
+at b2b2748 (later commits change only documents and records) and the RTL of commit
+cf2556a: the tile from run 15 (flow) and run
 17 (sign-off), the top from run 18. Function figures are from `signoff run --only
 bench,mutants,coverage` on the same RTL. Figures that rest on the SRAMs' typical-only
 model, or on parasitics estimated from placement, are marked as estimates.
