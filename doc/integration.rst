@@ -79,7 +79,8 @@ utilization, so the top's outline follows each new tile abstract. The top's floo
 stage writes the sizes it arrived at, the tile origins, the keep-out box and the SRAM
 rows to ``build/dem_top/floorplan.txt``. For the tile of the plan, about 49 by 130 µm,
 the rules give about 505 by 144 µm, the starting figures in the specification's
-section Floorplan.
+section Floorplan. The frozen tile is 54.756 by 149.580 µm, which gives a block of
+572.724 by 163.620 µm.
 
 Keep-out
 --------
@@ -312,9 +313,9 @@ latch is open while ``ring_clk`` is low and holds the last ring bit for the firs
 flops inverts its data. Reset synchronizers are left off the chains. The placement
 stages write the cells of each chain in order from ``scan_in`` to
 ``build/dem_tile/5_gplace.chains`` (``make tile-gplace``) and
-``build/dem_top/5_gplace.chains`` (``make top-gplace``). In the current tile build
-(``make tile-check``) the tile's chains hold 896, 893, 893 and 891 cells. The top's
-chain lengths follow once the top is placed.
+``build/dem_top/5_gplace.chains`` (``make top-gplace``). In the frozen design each
+tile's chains hold 865, 863, 863 and 861 flops, and the top's own chains 960, 949, 949
+and 949 cells, lockup latch included (``make scan-shift`` shifts all 36).
 
 Power
 -----
@@ -356,43 +357,47 @@ and ``VSS`` alternating like a checkerboard. The power grid stage (``make top-pd
 writes the points where these bumps feed the M9 straps, and ``make top-bumps`` keeps a
 copy in ``signoff/dem_top.bumps.toml``. Sign-off feeds the grid at those points once
 the top's configuration includes the file, and otherwise feeds the M9 pins over their
-whole length. No drop analysis has run, because it needs the routed block and the
-power of the workload.
+whole length. The routed tile drops 0.35% on ``VDD`` and 0.34% on ``VSS`` in its own
+sign-off run, with 15.3 mW at TT on the ``workload`` run. The top's drop analysis needs
+the routed top and has not run.
 
 Hand-off views
 --------------
+
+``make views`` writes every view of both levels into ``build/views/dem_tile/`` and
+``build/views/dem_top/``. The tile's views exist for the frozen design; the top's need
+its routed database, which is open.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 38 50
 
    * - view
-     - built by
-     - status
+     - made from
+     - leaves out
    * - GDS
-     - no target yet
-     - Open. Routing and the final stage are not in the flow.
+     - the final database, merged with the standard cells' layout (and at the top with
+       the tile's GDS)
+     - the SRAMs' layout, which the kit does not ship, so their cells stay empty
    * - LEF
-     - ``make tile-views`` for the tile (``build/dem_tile/dem_tile.lef``)
-     - The tile's abstract is written from the placed tile for the top's floorplan.
-       The top's LEF is open.
+     - the final database, abstracted with its pins and M1 to M6 obstructions
+     -
    * - Liberty
-     - ``make tile-views`` for the tile (``build/dem_tile/dem_tile_slow.lib``)
-     - Slow corner only, from the placed tile with ideal clocks. Typical and fast views
-       of the tile and any view of the top are open.
+     - the final database with its extracted parasitics, one session for each corner
+       (SS, TT, FF), from the functional SDC with no driving cell on the clock ports
+     - paths that start and end inside the block; the SRAMs' corners beyond typical
    * - netlist
-     - ``make tile-synth`` and ``make top-synth``
-     - Synthesized netlists only (``build/dem_tile/1_synth.v`` and
-       ``build/dem_top/1_synth.v``). The scan-stitched and final netlists are not
-       written yet.
+     - the final database, physical-only cells left out
+     -
    * - SPEF
-     - no target yet
-     - Open, since nothing is routed.
+     - extraction with the platform's rules, one file for each corner
+     - corner differences: the platform has one set of rules, so the three files are the
+       same
    * - SDC
-     - kept by hand in ``constraints/``
-     - ``dem_top_func.sdc`` and ``dem_top_shift.sdc``, one per mode. They take the
-       mean clock arrival from a Tcl file of the sign-off tool, so they can only be
-       read where that tool is installed.
+     - the mode's SDC read on the final database and written out, so that it needs no
+       helper file (``func`` and ``shift``); a check compares its slacks with the
+       original's
+     -
 
 Known limitations
 -----------------
@@ -404,8 +409,8 @@ Known limitations
 - The kit's Verilog model of these SRAMs ORs each write into the stored word and
   drives unknown data when ``ce_in`` is low. Simulations at the chip level need a model
   that writes plainly, such as those in ``tb/``.
-- The top times each tile through the tile's slow-corner Liberty view, so paths inside
-  the tiles are not in the top's slack, and hold through the tiles at FF is not checked
-  until the fast view exists.
-- Clock trees, routing, final views, the drop analysis and the three power reports are
-  not built yet.
+- The top times each tile through the tile's Liberty view of each corner, so paths
+  inside the tiles are not in the top's slack. Flat timing (``make flat-timing``) reads
+  both levels' netlists and parasitics together to cover the boundary.
+- The top is not routed yet, so its final views, its drop analysis and the power reports
+  on final netlists are open.
