@@ -127,8 +127,8 @@ SRAM paths are estimates. The hold miss at SS is left to the ECO stage on the ro
 database, which now exists (``make top-eco``).
 
 Detailed route was started on eight threads. Its first pass took about 50 minutes and
-ended with 10,823 violations (the tile's had 8,816 and cleared), and the second pass was
-running when this record was written. The top therefore has no GDS, no extracted timing
+ended with 10,823 violations (the tile's had 8,816 and cleared). The second pass was
+down to 3,385 at 80% of its work when this record was written. The top therefore has no GDS, no extracted timing
 and no sign-off run yet. The router's report of where those violations lie was not read.
 One suspect for the slow route is the top's grid: it joins every M7 strap (4.32 µm
 pitch) to every M2 rail that it crosses, which a count on the grid stage's database puts
