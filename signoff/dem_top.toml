@@ -33,3 +33,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cal_enable", "step_size"]
+reason = "the ring's holding registers on ring_clk enter clk through the two-flop synchronizers u_cal_control.u_enable_sync and u_step_sync; step_size is taken two cycles after the synchronized enable rises, when every bit has settled"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage", "u_ring_reset_sync.sync_rst_n"]
+reason = "asynchronous assertion of the ring reset, release after two ring_clk edges in the reset synchronizer u_ring_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_dist.u_sync.stage", "u_reset_dist.u_sync.sync_rst_n"]
+reason = "asynchronous assertion of the core reset, release after four clk edges in the reset synchronizer u_reset_dist.u_sync"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch of the top's scan chain that holds the ring_clk flops, where it meets the clk flops"

@@ -1,8 +1,4 @@
 # Final database of the routed top, with its DEF and netlist
-read_db $::env(STAGE_IN)
-global_connect
-write_db $::env(STAGE_OUT)
-
-set final [file rootname $::env(STAGE_OUT)]
-write_def $final.def
-write_verilog -remove_cells [find_physical_only_masters] $final.v
+# The tile's final step serves unchanged: global connections, the database, the DEF, and the netlist without
+# taps, filler and decap.
+source [file join [file dirname [info script]] .. dem_tile final.tcl]

@@ -118,10 +118,17 @@ module dem_msb_shaper (
     assign raised[i] = lowered[i] + 5'sd15;
   end
 
+  // The check starts at the first reset, because a simulator may start the states at
+  // random values.
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     int next_state;
-    if (rst_n === 1'b1 && valid === 1'b1) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n === 1'b1 && valid === 1'b1) begin
       for (int i = 0; i < MSB_ELEMENTS; i++) begin
         next_state = $signed(state[i]) - int'(msb_code) + (selected[i] ? 15 : 0);
         assert (next_state >= -14 && next_state <= 14)

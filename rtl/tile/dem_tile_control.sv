@@ -35,10 +35,16 @@ module dem_tile_control (
   end
 
   // A lane clock that stops with a valid sample inside would release it at the next
-  // unmute, so no valid bit may be set at an edge that the gate holds back.
+  // unmute, so no valid bit may be set at an edge that the gate holds back. The check
+  // starts at the first reset, because a simulator may start the registers at random values.
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (tile_run === 1'b0) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && tile_run === 1'b0) begin
       assert (!(sample_valid || (|stage_valid)))
         else $error("lane clock stopped with a valid sample (sample_valid %b, stage_valid[8:2] %b)", sample_valid, stage_valid);
     end
