@@ -14,6 +14,14 @@ sdc = ["constraints/dem_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/dem_top_shift.sdc"]
 
+# Budget of the one port that the specification's limits leave out in func
+# rst_n is asserted asynchronously and reaches only the reset synchronizer, whose release the SDC bounds by
+# one period with set_max_delay, so its input delay is zero at both ends.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.v"]
