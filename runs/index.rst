@@ -30,4 +30,10 @@ violations.
 16  tile sign-off, whole       sign-off run         +48.6     0        +9.3 (FF)  n/a       0      4,732 (cells)   full pass
 17  tile sign-off, recorded    SIGNOFF PASS         +48.6     0        +9.3 (FF)  n/a       0      4,732 (cells)   full pass
 18  top on run 15's views      global route         +0.1      0        −4.7 (SS)  0         n/a    93,709 (die)    full pass
+19  tile sign-off, RTL of      SIGNOFF PASS and     +48.6     0        +9.3 (FF)  n/a       0      4,732 (cells)   top route
+    514b946                    release bars
+20  top detailed route         detailed route       n/a       n/a      n/a        0         263    93,709 (die)    top route
+                               (not converged)
+21  top checks at global       netlist checks       n/a       n/a      n/a        n/a       n/a    n/a             top route
+    route
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

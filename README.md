@@ -17,18 +17,20 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit cf2556a. The tile passes its
-whole sign-off run (`SIGNOFF PASS`, run 17) in both modes. The top has its clock tree
-and global route on the routed tile's views (run 18); its detailed route was running
-when these figures were taken, so it has no GDS and no sign-off run yet. Every open
-item is a row in `signoff/pending`.
+The design is not signed off. The tile passes its whole sign-off run and the release
+bars (`SIGNOFF PASS`, run 19) in both modes. The top has its clock tree and global route
+on the routed tile's views (run 18), and its netlist at global route passes sign-off's
+gate-level simulation, equivalence, structure, crossings and size checks (run 21). Its
+detailed route did not converge (run 20): after ten passes in about four hours it still
+had 263 violations, almost all on M5 and V4, so the top has no GDS, extraction or
+sign-off run yet. Every open item is a row in `signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst), made from the flow as committed
-at b2b2748 (later commits change only documents and records) and the RTL of commit
-cf2556a: the tile from run 15 (flow) and run
-17 (sign-off), the top from run 18. Function figures are from `signoff run --only
-bench,mutants,coverage` on the same RTL. Figures that rest on the SRAMs' typical-only
-model, or on parasitics estimated from placement, are marked as estimates.
+at ea82e57 and the RTL of commit 514b946: the tile from run 15 (flow) and run 19
+(sign-off), the top from runs 18, 20 and 21. Function figures are from `signoff run
+--only lock,design,bench,mutants,coverage` on the same RTL. Figures that rest on the
+SRAMs' typical-only model, or on parasitics estimated from placement, are marked as
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -39,16 +41,18 @@ model, or on parasitics estimated from placement, are marked as estimates.
 | mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run signoff/dem_tile.toml --only mutants` (survivors: four shaper terms that no reachable state exercises, and a gate enable term that the four-state run catches) |
 | four-state run after reset | no unknown output | 2,501 cycles known; muted lane clocks held in 5,444 tile cycles | `make four-state` |
-| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF | run 17 |
-| tile setup at SS, 5% OCV, 33 ps | no negative slack | +48.6 ps, extracted | run 17 |
-| tile hold at SS and FF, 8 ps | no negative slack | +31.8 ps SS, +9.3 ps FF, extracted | run 17 |
-| tile clock slew and port skew | 60 ps at TT, 55.6 ps | 30.4 ps, 35.1 ps | run 17 |
-| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | run 17 |
-| tile static IR drop | 0.7% | 0.35% VDD, 0.34% VSS | run 17 |
+| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars | run 19 |
+| tile setup at SS, 5% OCV, 33 ps | no negative slack | +48.6 ps, extracted | run 19 |
+| tile hold at SS and FF, 8 ps | no negative slack | +31.8 ps SS, +9.3 ps FF, extracted | run 19 |
+| tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 30.4 ps, 35.1 ps | run 19 |
+| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | run 19 |
+| tile static IR drop | 0.7% | 0.35% VDD, 0.34% VSS | run 19 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 18 |
 | top setup at SS | no negative slack | −1.1 ps after the tree, +0.1 ps at global route | run 18 (open) |
 | top hold at SS and FF | no negative slack | −4.7 ps SS, +3.5 ps FF at global route | run 18 (open) |
+| top detailed route | no violation | 263 after ten passes, on M5 and V4 (not converged) | run 20 (open) |
+| top netlist at global route | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, structure, crossings and size passed | run 21 |
 | top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.9% routed | `make floorplan-rules`, run 18 |
 | SLVT share | at most 32% of cells | 0.17% (routed tile, top at global route) | `make slvt-share` |
 | gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops` |
@@ -60,7 +64,10 @@ model, or on parasitics estimated from placement, are marked as estimates.
 ## RTL freeze
 
 The RTL is frozen at commit cf2556a. A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. Commit 514b946 made the only one so far:
+two simulation-only assertions now start at the first reset, because the top's
+gate-level runs start the tiles' registers at random values and failed on them. The
+synthesized tile is unchanged.
 
 ## What is closed and what is open
 
@@ -71,28 +78,34 @@ Closed:
   loop, including zero-sum element errors at three segment boundaries (run 13);
 - full-size RTL of both levels, frozen; the MSB shaper's states are 5 bits, with the
   bound of ±14 proved in the specification and checked by a simulation assertion;
-- the self-checking bench (12 runs) passing on the RTL at both levels, and on the
-  tile's synthesized and final netlists from random initial states;
+- the self-checking bench (12 runs) passing on the RTL at both levels, on the tile's
+  synthesized and final netlists and on the top's netlist at global route, from random
+  initial states;
 - the four-state Icarus run, which also holds every muted tile's lane clock still;
-- the tile: routed to GDS and signed off by a whole run of the command (run 17);
+- the tile: routed to GDS and signed off by a whole run of the command, release bars
+  included (run 19);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing and
   the floorplan rules;
 - `make signoff` and `make views` written; CI in about 20 minutes of work on a quiet
-  machine (34 minutes measured under load).
+  machine.
 
 Open:
 
-- the top's detailed route, its hold ECO (the stage exists, `make top-eco`), GDS and
-  whole sign-off run; the top's figures above are from global route;
+- the top's detailed route (run 20). It does not converge on the committed floorplan: the
+  2.16 µm south strip holds 864 port buffers, 845 hold buffers and 848 supply via stacks
+  under the tiles' 864 `dac_elem` pins, and the last 263 violations are M5 end-of-line,
+  M5 spacing and V4 cut spacing. The strip's height, its via stacks and the hold buffers
+  on the `dac_elem` outputs are the next floorplan change ([runs/09-top-route.rst](runs/09-top-route.rst));
+- after it: the top's hold ECO (the stage exists, `make top-eco`), GDS, extraction and
+  whole sign-off run, with its IR drop, DRC and LVS;
 - the own checks on the final top: flat timing with extracted parasitics, power with
   extracted parasitics, the top's scan chains and latency on its final netlist;
 - the top's hand-off views (the tile's are written by `make views`' rules, run 15) and a
   whole `make signoff` from a clean checkout;
 - the tile's tree is deep (380 to 509 ps at SS): the builder treats the 65 fine gates on
-  `clk` as macro sinks and balances every branch to the deepest one (run 15);
-- the top's detailed route was slow in every attempt (about an hour for its first pass
-  on four threads); its violations by type and place were not read yet.
+  `clk` as macro sinks and pads every branch to the deepest one, and the stage's own gate
+  balancing then aims at the padded free registers (run 15).
 
 ## Building
 
