@@ -40,6 +40,38 @@ add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch 0.078
 
 pdngen
 
+# Strip stacks under the tiles
+# Every element control crosses the south strip on M5, one about every 0.5 um, and a full stack at every strap
+# cuts M3 to M6 there every 2.16 um. Under each tile only every fourth strap of a net keeps its stacks down to the
+# strip's rails, so that a rail runs at most 17.28 um between feeds. The channel stacks are kept.
+set strap_pitch [um 4.32]
+set thinned {}
+foreach tile [find_insts_of dem_tile] {
+  set tile_box [$tile getBBox]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        # The stacks start at V2 and their pads at M3, and the rails on M1 and M2 stay.
+        if {[$box isVia]} {
+          set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+          set stack_part [expr {[[$via getBottomLayer] getName] ne "M1"}]
+        } else {
+          set stack_part [expr {[[$box getTechLayer] getName] ni {M1 M2}}]
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$stack_part && [$box yMax] <= [$tile_box yMin] && $x > [$tile_box xMin] && $x < [$tile_box xMax]
+            && ($x / $strap_pitch) % 4 != 0} {
+          lappend thinned $box
+        }
+      }
+    }
+  }
+}
+foreach box $thinned {
+  odb::dbSBox_destroy $box
+}
+puts "Strip: [llength $thinned] via and pad shapes under the tiles removed"
+
 # Supply pins on M9 only
 # pdngen also makes pins of the rail and M8 strap ends on the die edge, which no bump reaches, so each net
 # keeps a single pin of its M9 straps.
