@@ -98,6 +98,7 @@ Each ``dac_elem`` bit leaves its tile through an M5 pin on the tile's south edge
 (0.48 to 0.528 µm apart) and must pass through both buffers to an M5 port right below,
 inside those eight rows. The violations that stay after the third pass are mostly M5
 end-of-line and spacing, V4 cut spacing and M3 shorts, which is what that corner
-produces. The strip's height, the stacks inside it and the hold buffers on the
-``dac_elem`` outputs are the next floorplan change for the top; this route keeps the
-committed floorplan.
+produces. The router lists its violations only at its end, so this is the suspected place, not a
+located one. The grid change that thins the strip's stacks, judged at global route only,
+is in the supply stacks record (run 23); the hold buffers on the ``dac_elem`` outputs
+stay, and the reason is given there.

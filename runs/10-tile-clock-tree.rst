@@ -5,9 +5,10 @@ Runs: ``make tile-cts tile-cts-timing`` three times on the tile of run 15 as pla
 (its databases up to detailed placement were copied, so that each run started at the
 tree), then ``make tile-grt tile-grt-timing`` once on the last tree. The thread count
 was set to 4 on the command line for these runs only (the Makefile gives 8). Run A is
-the committed tree, run B the first change and run C this commit. Run A repeats the
-tree of run 15 to the picosecond. Figures are over placement parasitics, one session
-for each mode and corner, unless a line says otherwise.
+the tree of run 15, which it repeats to the picosecond, run B the first change and
+run C the committed change; together they are run 22 in the table of runs. Figures
+are over placement parasitics, one session for each mode and corner, unless a line
+says otherwise.
 
 Where the latency went
 ----------------------

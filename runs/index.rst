@@ -36,4 +36,7 @@ violations.
                                (not converged)
 21  top checks at global       netlist checks       n/a       n/a      n/a        n/a       n/a    n/a             top route
     route
+22  tile tree, runs A to C     clock tree, global   +53.5     0        +15.8 FF   0         n/a    4,759 (cells)   tile clock tree
+                               route
+23  top strip stacks           global route         +0.1      0        −4.7 (SS)  0         n/a    93,709 (die)    top strip
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

@@ -1,7 +1,7 @@
 Supply stacks in the south strip
 ================================
 
-Run: ``make top-grt top-grt-timing`` on three threads (run 22), from the power grid
+Run: ``make top-grt top-grt-timing`` on three threads (run 23), from the power grid
 stage on, with the synthesized top and the routed tile's views of run 18. Floorplan,
 placement and clock tree scripts are those of run 18, and so are their results: the
 placement and tree logs differ only in the thread count.
@@ -9,10 +9,11 @@ placement and tree logs differ only in the thread count.
 Cause
 -----
 
-The top's detailed route from the global-route database of run 18 took 40 to 70 minutes
-a pass and was still near 270 violations after five passes, mostly M5 end-of-line and
-spacing, V4 cut spacing and M3 shorts in the south strip. That strip is 2.16 µm tall
-under the tiles. Each tile's 108 ``dac_elem`` pins leave its south edge on M5, about
+The top's detailed route from the global-route database of run 18 (run 20) took 40 to
+70 minutes a pass and stayed at 263 to 275 violations from its fifth pass on, M5
+end-of-line and spacing, M5 shorts and V4 cut spacing. The router lists where they are
+only at its end, which that run did not reach, so the south strip is the suspected
+place, not a located one. That strip is 2.16 µm tall under the tiles. Each tile's 108 ``dac_elem`` pins leave its south edge on M5, about
 0.5 µm apart, and every bit runs straight down to its port through a hold buffer and a port
 buffer. The grid joins every M7 strap to every strip rail of its net, so a stack of
 0.288 µm arrays (V2 to V6 with pads on M3 to M6) stands every 2.16 µm along the strip.
@@ -39,7 +40,7 @@ load is 1.3 µA/µm, and the drop between two feeds at distance *L* is
 rail feeds under a tile                  span         drop
 =======================================  ===========  ===============
 every strap (run 18)                     4.32 µm      0.08 mV
-every fourth strap (run 22)              17.28 µm     1.7 mV (0.25%)
+every fourth strap (run 23)              17.28 µm     1.7 mV (0.25%)
 channels only                            up to 63 µm  18 mV (2.6%)
 =======================================  ===========  ===============
 
@@ -59,7 +60,7 @@ in the database. The row from 1.71 to 2.28 µm overlaps the tiles and is full on
 and M7 in both runs.
 
 ===========================================  ===================  ===================
-figure                                       run 18               run 22
+figure                                       run 18               run 23
 ===========================================  ===================  ===================
 M2-to-M7 stacks in the strip                 834 (700 under       312 (178 under
                                              tiles)               tiles)

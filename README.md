@@ -27,7 +27,12 @@ sign-off run yet. Every open item is a row in `signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst), made from the flow as committed
 at ea82e57 and the RTL of commit 514b946: the tile from run 15 (flow) and run 19
-(sign-off), the top from runs 18, 20 and 21. Function figures are from `signoff run
+(sign-off), the top from runs 18, 20 and 21. Two later flow changes were judged at the
+clock tree and global route only, and no figure in the table comes from them: a
+shallower tile tree (run 22, [runs/10-tile-clock-tree.rst](runs/10-tile-clock-tree.rst))
+and fewer supply stacks in the top's south strip (run 23,
+[runs/11-top-strip.rst](runs/11-top-strip.rst)). Both levels must be built again on
+them. Function figures are from `signoff run
 --only lock,design,bench,mutants,coverage` on the same RTL. Figures that rest on the
 SRAMs' typical-only model, or on parasitics estimated from placement, are marked as
 estimates.
@@ -92,20 +97,25 @@ Closed:
 
 Open:
 
-- the top's detailed route (run 20). It does not converge on the committed floorplan: the
-  2.16 µm south strip holds 864 port buffers, 845 hold buffers and 848 supply via stacks
-  under the tiles' 864 `dac_elem` pins, and the last 263 violations are M5 end-of-line,
-  M5 spacing and V4 cut spacing. The strip's height, its via stacks and the hold buffers
-  on the `dac_elem` outputs are the next floorplan change ([runs/09-top-route.rst](runs/09-top-route.rst));
+- the top's detailed route (run 20). It did not converge on the floorplan of ea82e57:
+  after ten passes 263 violations stayed, all but a few M5 end-of-line, M5 spacing and
+  V4 cut spacing. The suspected place is the 2.16 µm south strip, where 864 port
+  buffers, 845 hold buffers and 848 supply via stacks sit under the tiles' 864
+  `dac_elem` pins ([runs/09-top-route.rst](runs/09-top-route.rst)). The grid now keeps
+  the strip's stacks at every fourth strap only under the tiles (run 23, judged at
+  global route: 37 instead of 151 `dac_elem` tracks meet a stack, the rail drop estimated
+  by hand at 0.25%);
 - after it: the top's hold ECO (the stage exists, `make top-eco`), GDS, extraction and
   whole sign-off run, with its IR drop, DRC and LVS;
 - the own checks on the final top: flat timing with extracted parasitics, power with
   extracted parasitics, the top's scan chains and latency on its final netlist;
 - the top's hand-off views (the tile's are written by `make views`' rules, run 15) and a
   whole `make signoff` from a clean checkout;
-- the tile's tree is deep (380 to 509 ps at SS): the builder treats the 65 fine gates on
-  `clk` as macro sinks and pads every branch to the deepest one, and the stage's own gate
-  balancing then aims at the padded free registers (run 15).
+- the tile's tree: the flow now builds one tree on `clk` without the builder's padding,
+  with the coarse gate on the root buffer (run 22: 313 to 405 ps at SS and 92 ps of skew
+  after the tree, against 380 to 509 ps and 129 ps; +53.5 ps of setup at global route).
+  It has not been routed, extracted or signed off, and the top's tree, which leads each
+  tile by its insertion delay, must be built again on the new tile's views.
 
 ## Building
 
