@@ -69,7 +69,7 @@ The router ran on eight threads from the global-route database of run 18. Its pa
 =========  ==========  ===========
 pass       violations  minutes
 =========  ==========  ===========
-0          10,823      43.5
+0          10,823      45.5
 1          1,756       66.6
 2          1,249       39.4
 3          313         23.2
@@ -79,10 +79,19 @@ pass       violations  minutes
 7          267         4.1
 8          267         1.8
 9          263         4.0
+10 to 19   263         2 to 7 each
+20         102 at 90%  stopped
 =========  ==========  ===========
 
-From the fourth pass on, the same classes stayed: 35 V4 cut-spacing, 79 M5
-end-of-line, 127 M5 spacing and 12 M5 shorts, with two or three others.
+From pass 4 to pass 19 (the router counts from 0) the same classes stayed: 35 V4 cut-spacing, 79
+M5 end-of-line, 127 M5 spacing and 12 M5 shorts, with two or three others. The run was
+stopped during pass 20, about 4 hours 20 minutes in, on the reading that it had stalled.
+That reading was wrong. The log is written in blocks, and once flushed it showed pass
+20 clearing the violations: 263 at 20% of the pass, 209 at 30%, 154 at 60% and 102 at
+80%.
+The routed database is written only at the end of the stage, so nothing of the run was
+kept. A detailed route of this length needs a saved database between passes, which the
+stage does not write yet.
 
 After the first pass the violations were spread over M2 to M6: end-of-line keep-outs
 and rechecks on M2 (1,623 and 1,301), spacing on M3 and M6 (780 and 756) and shorts on
@@ -96,9 +105,9 @@ stacks from the M2 rails to the M7 straps. Each stack level is an array of four 
 0.288 µm wide, so a strap's stack cuts six M5 tracks every 2.16 µm along the strip.
 Each ``dac_elem`` bit leaves its tile through an M5 pin on the tile's south edge
 (0.48 to 0.528 µm apart) and must pass through both buffers to an M5 port right below,
-inside those eight rows. The violations that stay after the third pass are mostly M5
-end-of-line and spacing, V4 cut spacing and M3 shorts, which is what that corner
-produces. The router lists its violations only at its end, so this is the suspected place, not a
+inside those eight rows. The violations that stayed from pass 4 on are M5
+end-of-line, spacing and shorts and V4 cut spacing, which is what that corner would
+produce. The router lists its violations only at its end, so this is the suspected place, not a
 located one. The grid change that thins the strip's stacks, judged at global route only,
 is in the supply stacks record (run 23); the hold buffers on the ``dac_elem`` outputs
 stay, and the reason is given there.

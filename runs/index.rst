@@ -32,8 +32,8 @@ violations.
 18  top on run 15's views      global route         +0.1      0        −4.7 (SS)  0         n/a    93,709 (die)    full pass
 19  tile sign-off, RTL of      SIGNOFF PASS and     +48.6     0        +9.3 (FF)  n/a       0      4,732 (cells)   top route
     514b946                    release bars
-20  top detailed route         detailed route       n/a       n/a      n/a        0         263    93,709 (die)    top route
-                               (not converged)
+20  top detailed route         detailed route       n/a       n/a      n/a        0         102    93,709 (die)    top route
+                               (stopped)
 21  top checks at global       netlist checks       n/a       n/a      n/a        n/a       n/a    n/a             top route
     route
 22  tile tree, runs A to C     clock tree, global   +53.5     0        +15.8 FF   0         n/a    4,759 (cells)   tile clock tree

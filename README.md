@@ -21,9 +21,11 @@ The design is not signed off. The tile passes its whole sign-off run and the rel
 bars (`SIGNOFF PASS`, run 19) in both modes. The top has its clock tree and global route
 on the routed tile's views (run 18), and its netlist at global route passes sign-off's
 gate-level simulation, equivalence, structure, crossings and size checks (run 21). Its
-detailed route did not converge (run 20): after ten passes in about four hours it still
-had 263 violations, almost all on M5 and V4, so the top has no GDS, extraction or
-sign-off run yet. Every open item is a row in `signoff/pending`.
+detailed route (run 20) stood at 263 violations, almost all on M5 and V4, from pass 4 to
+pass 19 (the router counts from 0), and was stopped after about 4 hours 20 minutes on the
+reading that it had stalled. Its log, once flushed, showed pass 20 down to 102 at 80%.
+Nothing of the route was kept, so the top has no GDS, extraction or sign-off run yet.
+Every open item is a row in `signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst), made from the flow as committed
 at ea82e57 and the RTL of commit 514b946: the tile from run 15 (flow) and run 19
@@ -56,7 +58,7 @@ estimates.
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 18 |
 | top setup at SS | no negative slack | −1.1 ps after the tree, +0.1 ps at global route | run 18 (open) |
 | top hold at SS and FF | no negative slack | −4.7 ps SS, +3.5 ps FF at global route | run 18 (open) |
-| top detailed route | no violation | 263 after ten passes, on M5 and V4 (not converged) | run 20 (open) |
+| top detailed route | no violation | 263 from pass 4 to pass 19, 102 at 80% of pass 20 when stopped | run 20 (open) |
 | top netlist at global route | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, structure, crossings and size passed | run 21 |
 | top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.9% routed | `make floorplan-rules`, run 18 |
 | SLVT share | at most 32% of cells | 0.17% (routed tile, top at global route) | `make slvt-share` |
@@ -97,9 +99,10 @@ Closed:
 
 Open:
 
-- the top's detailed route (run 20). It did not converge on the floorplan of ea82e57:
-  after ten passes 263 violations stayed, all but a few M5 end-of-line, M5 spacing and
-  V4 cut spacing. The suspected place is the 2.16 µm south strip, where 864 port
+- the top's detailed route (run 20). On the floorplan of ea82e57 it held 263
+  violations, all but a few M5 end-of-line, M5 spacing and V4 cut spacing, from pass 4
+  to pass 19, and was clearing them in pass 20 when it was stopped. The stage writes its
+  database only at the end, so a route this long needs a saved database between passes. The suspected place is the 2.16 µm south strip, where 864 port
   buffers, 845 hold buffers and 848 supply via stacks sit under the tiles' 864
   `dac_elem` pins ([runs/09-top-route.rst](runs/09-top-route.rst)). The grid now keeps
   the strip's stacks at every fourth strap only under the tiles (run 23, judged at
