@@ -44,7 +44,7 @@ raised shaper state one short) the bench still stops on the assertions:
 The same run listed 11 crossings without an entry (the ring's ``cal_enable`` and
 ``step_size`` synchronizers, and both reset synchronizers) and the top's lockup latch.
 ``signoff/dem_top.toml`` now lists them, and ``crossings`` and ``structure`` passed 7 of
-7 each on that netlist. The top's final stage called a helper of the stock flow that the
+7 each on that netlist. The top's final stage called a procedure of the stock flow that the
 stage does not load, so it now uses the tile's final step, and the top's GDS merge was
 tried on the global-route database (14 s, no orphan cells, the SRAMs' empty cells
 allowed).
