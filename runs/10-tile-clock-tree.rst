@@ -139,6 +139,12 @@ Across the tile the registers' late medians by 15 µm band now lie between 379 a
 391 ps (run C), against 448 to 464 ps in run A. Run 15's global route ran on 8 threads
 and run C's on 4.
 
+The committed flow then ran the tree and global route again on its own 8 threads, in
+the project's build folder (run 24). It gave the same figures: 312.8 to 404.9 ps and
+92.1 ps of skew at SS after the tree, the same 63 balancing buffers and 7 lifts, and
+at global route +53.5 ps of setup at SS, +29.7 ps of hold at SS and +15.8 ps at FF,
+with 794 hold buffers.
+
 Not checked
 -----------
 

@@ -39,4 +39,6 @@ violations.
 22  tile tree, runs A to C     clock tree, global   +53.5     0        +15.8 FF   0         n/a    4,759 (cells)   tile clock tree
                                route
 23  top strip stacks           global route         +0.1      0        −4.7 (SS)  0         n/a    93,709 (die)    top strip
+24  tile tree, flow threads    clock tree, global   +53.5     0        +15.8 FF   0         n/a    n/a             tile clock tree
+                               route
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

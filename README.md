@@ -115,8 +115,9 @@ Open:
 - the top's hand-off views (the tile's are written by `make views`' rules, run 15) and a
   whole `make signoff` from a clean checkout;
 - the tile's tree: the flow now builds one tree on `clk` without the builder's padding,
-  with the coarse gate on the root buffer (run 22: 313 to 405 ps at SS and 92 ps of skew
-  after the tree, against 380 to 509 ps and 129 ps; +53.5 ps of setup at global route).
+  with the coarse gate on the root buffer (runs 22 and 24: 313 to 405 ps at SS and 92 ps
+  of skew after the tree, against 380 to 509 ps and 129 ps; +53.5 ps of setup at global
+  route).
   It has not been routed, extracted or signed off, and the top's tree, which leads each
   tile by its insertion delay, must be built again on the new tile's views.
 
