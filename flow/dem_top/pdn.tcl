@@ -72,6 +72,149 @@ foreach box $thinned {
 }
 puts "Strip: [llength $thinned] via and pad shapes under the tiles removed"
 
+# Edge rails beside the ports
+# Every signal port on the north and south edges is an M5 pin 0.192 um deep, and the stacks on the rail nearest
+# each of those edges put 0.258 um M4 to M6 pads and V3 to V6 cuts about 0.05 um beyond the pins' ends. A route
+# leaving such a pin northward meets them at once, which held the top's detailed route at 263 M5 and V4
+# violations, all between VSS and the ports of these edges. On that rail each stack therefore ends at M3, and an
+# M3 jumper of the stack's width takes it to the stack of the same net on the next rail of that net, one row
+# pair further in, which stays whole.
+set rail_pitch [um 0.54]
+proc stack_parts {block net} {
+  # Stack shapes by their centre: V2 vias, the parts above M3, and their rail height
+  set stacks [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom eq "M1"} {
+          continue
+        }
+        set upper [expr {$bottom ne "M2"}]
+      } else {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M1 M2 M7 M8 M9}} {
+          continue
+        }
+        set upper [expr {$layer ne "M3"}]
+      }
+      set key [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      dict lappend stacks $key [list $box $upper]
+    }
+  }
+  return $stacks
+}
+set die [$block getDieArea]
+set jumpers 0
+set cut_parts 0
+foreach edge {south north} {
+  # The stack rail nearest this edge, over both nets
+  set nearest {}
+  foreach net {VDD VSS} {
+    dict for {key parts} [stack_parts $block $net] {
+      set y [lindex $key 1]
+      set distance [expr {$edge eq "south" ? $y - [$die yMin] : [$die yMax] - $y}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $net $y]
+      }
+    }
+  }
+  lassign $nearest distance net rail_y
+  set inward [expr {$edge eq "south" ? $rail_pitch : -$rail_pitch}]
+  set stacks [stack_parts $block $net]
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  dict for {key parts} $stacks {
+    lassign $key x y
+    if {$y != $rail_y} {
+      continue
+    }
+    # The stack of the next rail at the same place, which the jumper lands on
+    if {![dict exists $stacks [list $x [expr {$y + $inward}]]]} {
+      error "$edge edge: the $net stack at ([dbu $x], [dbu $y]) has no stack on the next $net rail to jump to"
+    }
+    set m3_boxes {}
+    foreach part $parts {
+      lassign $part box upper
+      if {$upper} {
+        odb::dbSBox_destroy $box
+        incr cut_parts
+      } elseif {[$box isVia]} {
+        lappend m3_boxes $box
+      }
+    }
+    if {[llength $m3_boxes] != 1} {
+      error "$edge edge: the $net stack at ([dbu $x], [dbu $y]) has [llength $m3_boxes] V2 vias instead of one"
+    }
+    set v2 [lindex $m3_boxes 0]
+    set low [expr {min([$v2 yMin], [$v2 yMin] + $inward)}]
+    set high [expr {max([$v2 yMax], [$v2 yMax] + $inward)}]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M3] [$v2 xMin] $low [$v2 xMax] $high STRIPE
+    incr jumpers
+  }
+  puts "Edge rail $edge: $net rail at [dbu $rail_y] um ends its stacks at M3, jumpers to the next $net rail"
+}
+puts "Edge rails: $cut_parts via and pad shapes removed, $jumpers M3 jumpers"
+
+# No supply shape above M3 may stand within 0.3 um across or 0.25 um along of an M5 port pin. The grid without
+# the edge step above has 420 such shapes.
+set port_pins {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5"} {
+        lappend port_pins [list [expr {[$box xMin] - [um 0.3]}] [expr {[$box yMin] - [um 0.25]}] \
+          [expr {[$box xMax] + [um 0.3]}] [expr {[$box yMax] + [um 0.25]}]]
+      }
+    }
+  }
+}
+# The windows' heights, so that shapes far from every pin are passed over quickly
+set row_spans {}
+foreach window $port_pins {
+  set span [list [lindex $window 1] [lindex $window 3]]
+  if {[lsearch -exact $row_spans $span] < 0} {
+    lappend row_spans $span
+  }
+}
+proc overlaps_rows {box} {
+  foreach span $::row_spans {
+    if {[$box yMax] > [lindex $span 0] && [$box yMin] < [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+set crowding 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        set above_m3 [expr {[[$via getBottomLayer] getName] ni {M1 M2}}]
+      } else {
+        set above_m3 [expr {[[$box getTechLayer] getName] in {M4 M5 M6}}]
+      }
+      if {!$above_m3 || ![overlaps_rows $box]} {
+        continue
+      }
+      foreach window $port_pins {
+        lassign $window x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          incr crowding
+          break
+        }
+      }
+    }
+  }
+}
+if {$crowding > 0} {
+  error "$crowding supply shapes above M3 stand beside the M5 port pins"
+}
+
 # Supply pins on M9 only
 # pdngen also makes pins of the rail and M8 strap ends on the die edge, which no bump reaches, so each net
 # keeps a single pin of its M9 straps.

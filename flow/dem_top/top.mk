@@ -10,9 +10,10 @@ TOP_COMMON := $(FLOW_COMMON)/open.tcl flow/dem_top/common.tcl flow/dem_top/top.m
 # Settings by stage: routing layers
 TOP_SETTINGS := MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
 
-# Every top run takes four threads, and the detailed route, which runs alone, eight, so that runs repeat exactly
+# Every top run takes four threads, so that runs repeat exactly. The detailed route runs alone on twelve: its first
+# four passes kept more than seven of eight threads busy (run 20), so it takes the machine's cores but three.
 TOP_THREADS := 4
-TOP_DRT_THREADS := 8
+TOP_DRT_THREADS := 12
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
 # Tile views from the tile's own database
