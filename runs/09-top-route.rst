@@ -107,7 +107,9 @@ Each ``dac_elem`` bit leaves its tile through an M5 pin on the tile's south edge
 (0.48 to 0.528 µm apart) and must pass through both buffers to an M5 port right below,
 inside those eight rows. The violations that stayed from pass 4 on are M5
 end-of-line, spacing and shorts and V4 cut spacing, which is what that corner would
-produce. The router lists its violations only at its end, so this is the suspected place, not a
-located one. The grid change that thins the strip's stacks, judged at global route only,
+produce. This record first called the strip the suspected place, on the reading that the router
+lists its violations only at its end. The router had in fact written a report after
+every pass, and pass 19's report places all 263 violations between ``VSS`` and the
+ports of the north and south edges (supply stacks at the port edges record). The grid change that thins the strip's stacks, judged at global route only,
 is in the supply stacks record (run 23); the hold buffers on the ``dac_elem`` outputs
 stay, and the reason is given there.

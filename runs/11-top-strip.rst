@@ -12,9 +12,11 @@ Cause
 The top's detailed route from the global-route database of run 18 (run 20) took 40 to
 70 minutes a pass and stayed at 263 to 275 violations from pass 4 to pass 19 (the router
 counts from 0), M5 end-of-line and spacing, M5 shorts and V4 cut spacing, before pass 20
-began to clear them. The router lists where they are
-only at its end, which that run did not reach, so the south strip is the suspected
-place, not a located one. That strip is 2.16 µm tall under the tiles. Each tile's 108 ``dac_elem`` pins leave its south edge on M5, about
+began to clear them. This record took the south strip
+for the suspected place, on the reading that the router lists its violations only at
+its end. The per-pass reports of run 20 later placed all 263 at the north and south
+port edges, against the stacks of the rail nearest each edge (supply stacks at the port
+edges record); the change below thins the strip but does not remove them. That strip is 2.16 µm tall under the tiles. Each tile's 108 ``dac_elem`` pins leave its south edge on M5, about
 0.5 µm apart, and every bit runs straight down to its port through a hold buffer and a port
 buffer. The grid joins every M7 strap to every strip rail of its net, so a stack of
 0.288 µm arrays (V2 to V6 with pads on M3 to M6) stands every 2.16 µm along the strip.

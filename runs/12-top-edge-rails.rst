@@ -1,0 +1,96 @@
+Supply stacks at the port edges
+===============================
+
+Runs: a reading of the per-pass violation reports of the top's detailed route of run 20,
+and the power grid stage of the top run alone on the floorplan database of run 18, once
+as committed and once from a copy with the new edge step left out (both in a scratch
+folder, one thread each).
+
+Where the route stalled
+-----------------------
+
+The top's route stage asks the router for a violation report after every pass
+(``-drc_report_iter_step 1``), and run 20 left one for each of its passes 0 to 19
+beside the stage's log. The earlier records of this route and of the south strip say
+that the router lists its violations only at its end; that was wrong, and the reports
+locate all of them. Pass 19's report holds 263 violations, and every one is between
+``VSS`` and a signal port on the north or south die edge:
+
+=====================  ===========  =====  =====
+class                  layer        south  north
+=====================  ===========  =====  =====
+spacing                M5           74     53
+end-of-line spacing    M5           44     35
+cut spacing table      V4           0      35
+short                  M5           8      3
+end-of-line keep-out   M5           8      3
+=====================  ===========  =====  =====
+
+The south ones are on ``dac_elem`` ports (134), the north ones on ``sample_data``
+(116) and ``scan_out`` (13). Typical lines of the report:
+
+.. code-block:: none
+
+   violation type: Metal Spacing
+           srcs: net:VSS net:dac_elem[6]
+           bbox = (9.7920, 0.2270) - (9.8160, 0.2430) on Layer M5
+   violation type: Metal Spacing
+           srcs: net:VSS net:sample_data[34]
+           bbox = (40.0320, 163.3770) - (40.0560, 163.3810) on Layer M5
+
+Every port on these two edges is an M5 pin 0.024 µm wide and 0.192 µm deep. The rails
+alternate every 0.27 µm, and the rail nearest each edge is ``VSS`` (at 0.270 µm and at
+163.350 µm). The grid joins that rail to every M7 strap above it by a stack whose M5
+pad is 0.258 by 0.054 µm, at 0.243 to 0.297 µm: 0.051 µm beyond the pin's end. A route
+that leaves the pin northward on M5 meets the pad at once, and one that drops to M4 meets
+the V4 array of the same stack. Neither the pin nor the stack can move, so the router
+went round the same few hundred places pass after pass. The strip change of run 23
+thinned the stacks under the tiles on every strip rail, which left the edge rail with a
+stack every 17.28 µm under each tile and did nothing on the north edge, where the stacks
+stand every 2.16 µm.
+
+Change
+------
+
+On the rail nearest each of the two edges, every stack now ends at M3: its V3 to V6
+arrays and its M4 to M6 pads are removed, and an M3 jumper as wide as the stack's V2
+array (0.262 µm) takes it to the stack of the same net on the next ``VSS`` rail, 0.54 µm
+further in, which stays whole. The jumper crosses the ``VDD`` rail between them on M3,
+where that rail has no stack (its straps are 2.16 µm away). The stage then checks that
+no supply shape above M3 stands within 0.3 µm across or 0.25 µm along of any M5 port
+pin, and stops if one does.
+
+.. code-block:: none
+
+   Strip: 3654 via and pad shapes under the tiles removed
+   Edge rail south: VSS rail at 0.270 um ends its stacks at M3, jumpers to the next VSS rail
+   Edge rail north: VSS rail at 163.350 um ends its stacks at M3, jumpers to the next VSS rail
+   Edge rails: 1086 via and pad shapes removed, 181 M3 jumpers
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+The 181 jumpers are 48 on the south rail and 133 on the north rail. Without the edge
+step the check stops the stage:
+
+.. code-block:: none
+
+   Error: pdn_bad.tcl, 216 420 supply shapes above M3 stand beside the M5 port pins
+
+Each jumper is about 2.2 squares of 0.262 µm M3, so the edge rail keeps its feeds; no
+static IR figure of the top exists yet to confirm it.
+
+Route in parts, tried and left
+------------------------------
+
+A route that restarts from a saved database would let a stopped run go on. The router
+keeps the wires that it finds in the database, but on a small example design of the
+flow a second call made no progress in its first passes: one call went from 63
+violations after pass 0 to 9, 8 and 0; saving after pass 0 and calling again went to
+49, 49 and 49. The top's route therefore stays one call.
+
+Threads
+-------
+
+Passes 0 to 3 of run 20 kept 7.4, 7.1, 7.4 and 7.4 of its eight threads busy (processor
+time over elapsed time in the router's log); only the later, small passes (3.3 in pass
+4) wait on a few crowded workers. The stage now runs alone on twelve threads.
