@@ -145,12 +145,45 @@ the project's build folder (run 24). It gave the same figures: 312.8 to 404.9 ps
 at global route +53.5 ps of setup at SS, +29.7 ps of hold at SS and +15.8 ps at FF,
 with 794 hold buffers.
 
+Routed and signed off
+--------------------
+
+The tile was then routed, repaired, extracted and streamed on this tree (``make tile-gds
+tile-views tile-final-timing`` on the flow's 8 threads, run 25): the router's fifth pass
+(pass 4) left no violation, and the route took 68 minutes; the ECO stage found nothing to
+repair. ``signoff run signoff/dem_tile.toml -j 4 --record`` then gave ``SIGNOFF PASS
+dem_tile: 27 passed``. Against run 19, on the tree of run 15:
+
+===================================  =============  =============
+figure (sign-off, extracted)         run 19         run 25
+===================================  =============  =============
+setup WNS, ``func`` at SS            +48.6 ps       +84.7 ps
+hold WNS, ``func`` at SS             +31.8 ps       +30.4 ps
+hold WNS, ``func`` at FF             +9.3 ps        +7.9 ps
+clock slew at TT                     30.4 ps        29.9 ps
+port skew of ``clk`` at SS           35.1 ps        26.0 ps
+static IR drop, VDD and VSS          0.35%, 0.34%   0.33%, 0.34%
+power, ``workload`` at TT            15.33 mW       14.87 mW
+cell area                            4,732 µm²      4,711 µm²
+DRC errors                           0              0
+===================================  =============  =============
+
+The worst setup path is still the synchronized reset into a fine gate's enable
+(``rst_n`` to ``_55840_/ENA``), and the worst hold path at FF runs from a lane's
+stage-6 register into the scan input of its weight register. The tool's lines:
+
+.. code-block:: none
+
+   slack setup/func/SS 0.084655 ns (at least 0), rst_n to _55840_/ENA
+   slack hold/func/FF 0.007928 ns (at least 0), g_lane[0].u_lane.stage6_lsb[0]$_DFF_P_/QN to g_lane[0].u_lane.u_weight_sum.weight[6]$_SDFF_PN0_/SI
+   clocks port_skew/func/SS/clk 0.025952 ns (at most 0.05555), g_lane[0].u_lane.valid[8]$_SDFF_PN0_/CLK at 0.3081, mean 0.3341; 0 of 2142 port registers over
+   clocks slew/func/TT 29.875 ps (at most 60), g_lane[0].u_lane.stage7_selection[4]$_DFF_P_/CLK; 0 of 3455 pins over
+   SIGNOFF PASS dem_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
 Not checked
 -----------
 
-Nothing was routed in detail or extracted, so the clock slew that sign-off judges at TT
-and the port skew were not measured on this tree. The top was not rebuilt: its tree
-leads every tile by the tile's insertion delay, which this change lowers by about
-100 ps, so the top's tree stage and its boundary balance must run again on views of the
-new tile. Clock power was not estimated. The far-register moves put a few repeater
+Clock power alone was not compared between the two trees; the tile's whole power fell
+by 0.46 mW. The top's tree, built again on the new tile's views, is in the record of
+the supply stacks at the port edges (run 26). The far-register moves put a few repeater
 chains on nets one or two levels up in a gate's tree, which adds a little load there.

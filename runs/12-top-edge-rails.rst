@@ -94,3 +94,27 @@ Threads
 Passes 0 to 3 of run 20 kept 7.4, 7.1, 7.4 and 7.4 of its eight threads busy (processor
 time over elapsed time in the router's log); only the later, small passes (3.3 in pass
 4) wait on a few crowded workers. The stage now runs alone on twelve threads.
+
+The top on the new tile
+-----------------------
+
+The top was then built again from synthesis to global route on the views of the tile
+of run 25 and with the edge step (``make top-grt top-grt-timing``, four threads, run
+26). The die is unchanged, 572.724 by 163.620 µm, since the tile's outline is. The
+top's tree now brings its registers to 736 to 858 ps at SS (mean 793 ps) and each
+tile's ``clk`` pin to 411 to 421 ps, 343 ps ahead of the tile's registers at 754 to
+764 ps. Global route left no overflow (14.3% of M2 to M7 used).
+
+====================================  ============  ============
+figure                                run 18        run 26
+====================================  ============  ============
+setup WNS, ``func`` at SS, after tree −1.1 ps       +6.6 ps
+setup WNS, ``func`` at SS, global     +0.1 ps       +1.5 ps
+hold WNS, ``func`` at SS, global      −4.7 ps       −0.8 ps
+hold WNS, ``func`` at FF, global      +3.5 ps       +0.2 ps
+====================================  ============  ============
+
+The worst setup path at SS runs from the correlator's ``dump_value`` register into the
+write port of ``u_wgt1``, so its slack rests on the SRAMs' typical-only model and is an
+estimate. The worst hold path at SS runs from ``u_tile7`` into
+``u_cal_collect.held_dither[31]``; the ECO stage on the routed database repairs hold.

@@ -41,4 +41,6 @@ violations.
 23  top strip stacks           global route         +0.1      0        −4.7 (SS)  0         n/a    93,709 (die)    top strip
 24  tile tree, flow threads    clock tree, global   +53.5     0        +15.8 FF   0         n/a    n/a             tile clock tree
                                route
+25  tile on its new tree       GDS, SIGNOFF PASS    +84.7     0        +7.9 (FF)  0         0      4,711 (cells)   tile clock tree
+26  top on run 25's views      global route         +1.5      0        −0.8 (SS)  0         n/a    93,709 (die)    port edges
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================
