@@ -180,6 +180,13 @@ stage-6 register into the scan input of its weight register. The tool's lines:
    clocks slew/func/TT 29.875 ps (at most 60), g_lane[0].u_lane.stage7_selection[4]$_DFF_P_/CLK; 0 of 3455 pins over
    SIGNOFF PASS dem_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+The release bars, ``signoff run signoff/dem_tile.toml --release -j 2``, passed on the
+same database and compared every recorded figure with ``runs/signoff.csv``:
+
+.. code-block:: none
+
+   SIGNOFF PASS dem_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 

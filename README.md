@@ -17,27 +17,22 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. The tile passes its whole sign-off run and the release
-bars (`SIGNOFF PASS`, run 19) in both modes. The top has its clock tree and global route
-on the routed tile's views (run 18), and its netlist at global route passes sign-off's
-gate-level simulation, equivalence, structure, crossings and size checks (run 21). Its
-detailed route (run 20) stood at 263 violations, almost all on M5 and V4, from pass 4 to
-pass 19 (the router counts from 0), and was stopped after about 4 hours 20 minutes on the
-reading that it had stalled. Its log, once flushed, showed pass 20 down to 102 at 80%.
-Nothing of the route was kept, so the top has no GDS, extraction or sign-off run yet.
-Every open item is a row in `signoff/pending`.
+The design is not signed off. The tile, on its new clock tree, passes its whole
+sign-off run in both modes (`SIGNOFF PASS`, run 25). The top has been built again on
+that tile's views to global route (run 26) and is in detailed route (run 27). The
+top's earlier route (run 20) stalled on 263 violations between `VSS` and the ports of
+the north and south edges; the power grid now ends the stacks of the rail nearest each
+of those edges at M3 and feeds that rail by M3 jumpers from the next one
+([runs/12-top-edge-rails.rst](runs/12-top-edge-rails.rst)). The top has no GDS,
+extraction or sign-off run yet. Every open item is a row in `signoff/pending`.
 
-Figures come from the runs in [runs/](runs/index.rst), made from the flow as committed
-at ea82e57 and the RTL of commit 514b946: the tile from run 15 (flow) and run 19
-(sign-off), the top from runs 18, 20 and 21. Two later flow changes were judged at the
-clock tree and global route only, and no figure in the table comes from them: a
-shallower tile tree (run 22, [runs/10-tile-clock-tree.rst](runs/10-tile-clock-tree.rst))
-and fewer supply stacks in the top's south strip (run 23,
-[runs/11-top-strip.rst](runs/11-top-strip.rst)). Both levels must be built again on
-them. Function figures are from `signoff run
---only lock,design,bench,mutants,coverage` on the same RTL. Figures that rest on the
-SRAMs' typical-only model, or on parasitics estimated from placement, are marked as
-estimates.
+Figures come from the runs in [runs/](runs/index.rst). The tile's come from run 25 on
+the flow of commit 618399b (sign-off by `signoff run signoff/dem_tile.toml -j 4
+--record`), the top's from run 26 on the same commit and, for its netlist checks,
+from run 21 on the earlier tile. The RTL is that of commit 514b946. Function figures
+are from `signoff run --only lock,design,bench,mutants,coverage` on that RTL. Figures
+that rest on the SRAMs' typical-only model, or on parasitics estimated from placement,
+are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -48,17 +43,17 @@ estimates.
 | mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run signoff/dem_tile.toml --only mutants` (survivors: four shaper terms that no reachable state exercises, and a gate enable term that the four-state run catches) |
 | four-state run after reset | no unknown output | 2,501 cycles known; muted lane clocks held in 5,444 tile cycles | `make four-state` |
-| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars | run 19 |
-| tile setup at SS, 5% OCV, 33 ps | no negative slack | +48.6 ps, extracted | run 19 |
-| tile hold at SS and FF, 8 ps | no negative slack | +31.8 ps SS, +9.3 ps FF, extracted | run 19 |
-| tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 30.4 ps, 35.1 ps | run 19 |
-| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | run 19 |
-| tile static IR drop | 0.7% | 0.35% VDD, 0.34% VSS | run 19 |
+| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars | run 25 |
+| tile setup at SS, 5% OCV, 33 ps | no negative slack | +84.7 ps, extracted | run 25 |
+| tile hold at SS and FF, 8 ps | no negative slack | +30.4 ps SS, +7.9 ps FF, extracted | run 25 |
+| tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 29.9 ps, 26.0 ps | run 25 |
+| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | run 25 |
+| tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | run 25 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
-| outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 18 |
-| top setup at SS | no negative slack | −1.1 ps after the tree, +0.1 ps at global route | run 18 (open) |
-| top hold at SS and FF | no negative slack | −4.7 ps SS, +3.5 ps FF at global route | run 18 (open) |
-| top detailed route | no violation | 263 from pass 4 to pass 19, 102 at 80% of pass 20 when stopped | run 20 (open) |
+| outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
+| top setup at SS | no negative slack | +6.6 ps after the tree, +1.5 ps at global route (estimate: the worst path ends at an SRAM) | run 26 (open) |
+| top hold at SS and FF | no negative slack | −0.8 ps SS, +0.2 ps FF at global route | run 26 (open) |
+| top detailed route | no violation | run 20 stalled at 263 (all `VSS` against edge ports); run 27 in progress | runs 20, 27 (open) |
 | top netlist at global route | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, structure, crossings and size passed | run 21 |
 | top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.9% routed | `make floorplan-rules`, run 18 |
 | SLVT share | at most 32% of cells | 0.17% (routed tile, top at global route) | `make slvt-share` |
