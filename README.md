@@ -84,37 +84,31 @@ Closed:
   synthesized and final netlists and on the top's netlist at global route, from random
   initial states;
 - the four-state Icarus run, which also holds every muted tile's lane clock still;
-- the tile: routed to GDS and signed off by a whole run of the command, release bars
-  included (run 19);
+- the tile: routed to GDS on its shallower clock tree (313 to 405 ps at SS after the
+  tree, 92 ps of skew) and signed off by a whole run of the command, release bars
+  included (run 25);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing and
   the floorplan rules;
-- `make signoff` and `make views` written; CI in about 20 minutes of work on a quiet
-  machine.
+- `make signoff` and `make views` written; CI passed in 27 minutes on a clean clone
+  (with the tile's detailed route running beside it), against an aim of about 20.
 
 Open:
 
-- the top's detailed route (run 20). On the floorplan of ea82e57 it held 263
-  violations, all but a few M5 end-of-line, M5 spacing and V4 cut spacing, from pass 4
-  to pass 19, and was clearing them in pass 20 when it was stopped. The stage writes its
-  database only at the end, so a route this long needs a saved database between passes. The suspected place is the 2.16 µm south strip, where 864 port
-  buffers, 845 hold buffers and 848 supply via stacks sit under the tiles' 864
-  `dac_elem` pins ([runs/09-top-route.rst](runs/09-top-route.rst)). The grid now keeps
-  the strip's stacks at every fourth strap only under the tiles (run 23, judged at
-  global route: 37 instead of 151 `dac_elem` tracks meet a stack, the rail drop estimated
-  by hand at 0.25%);
-- after it: the top's hold ECO (the stage exists, `make top-eco`), GDS, extraction and
-  whole sign-off run, with its IR drop, DRC and LVS;
+- the top's detailed route (run 27, on the views of the tile of run 25). The earlier
+  route (run 20) stalled on 263 violations between `VSS` and the ports of the north and
+  south edges; with the edge rails fed by M3 jumpers, run 27's report after pass 1 has
+  no violation at the south edge and only ordinary ones at the north edge
+  ([runs/12-top-edge-rails.rst](runs/12-top-edge-rails.rst));
+- after it: the top's hold ECO (`make top-eco`), GDS, extraction and whole sign-off
+  run, with its IR drop, DRC and LVS;
 - the own checks on the final top: flat timing with extracted parasitics, power with
   extracted parasitics, the top's scan chains and latency on its final netlist;
-- the top's hand-off views (the tile's are written by `make views`' rules, run 15) and a
-  whole `make signoff` from a clean checkout;
-- the tile's tree: the flow now builds one tree on `clk` without the builder's padding,
-  with the coarse gate on the root buffer (runs 22 and 24: 313 to 405 ps at SS and 92 ps
-  of skew after the tree, against 380 to 509 ps and 129 ps; +53.5 ps of setup at global
-  route).
-  It has not been routed, extracted or signed off, and the top's tree, which leads each
-  tile by its insertion delay, must be built again on the new tile's views.
+- the top's hand-off views (the tile's are written by `make views`' rules) and a whole
+  `make signoff` from a clean checkout. Its stages take longer than one working
+  session of the build machine (the top's detailed route alone about two hours on
+  twelve threads), so such a run goes on from the stages that it has finished; every
+  stage's stamp holds the content of its inputs.
 
 ## Building
 
