@@ -118,3 +118,45 @@ The worst setup path at SS runs from the correlator's ``dump_value`` register in
 write port of ``u_wgt1``, so its slack rests on the SRAMs' typical-only model and is an
 estimate. The worst hold path at SS runs from ``u_tile7`` into
 ``u_cal_collect.held_dither[31]``; the ECO stage on the routed database repairs hold.
+
+Detailed route
+--------------
+
+The top's detailed route then ran alone on twelve threads from run 26's global route
+(``make top-drt``, run 27). It ended with no violation after eight passes and 2 hours
+44 minutes, against run 20's 263 from pass 4 on:
+
+====  ==========  =======  ==========  =======
+pass  run 20      minutes  run 27      minutes
+====  ==========  =======  ==========  =======
+0     10,823      45.5     9,883       30.3
+1     1,756       66.6     1,393       39.8
+2     1,249       39.4     928         30.4
+3     313         23.2     45          19.3
+4     270         11.6     12          20.9
+5     269         5.9      5           4.1
+6     275         3.6      5           2.8
+7     267         4.1      0           about 9
+====  ==========  =======  ==========  =======
+
+Run 20 ran on eight threads from run 18's global route, so its minutes and counts are
+given for the order of things, not as a measure of the change alone. From pass 1 on,
+run 27's reports hold no violation at the south edge and none between a supply net and
+an edge port. The last five (pass 5 and 6) were four M3 spacings between ``VSS`` and
+signal routes in the north band, where a stack's 0.262 µm M3 pad stands over a row of
+scan flops (``u_cal_collect.held_sel``), and one M3 short between ``VDD`` and a clock
+net in the centre column; the router's stubborn-tile pass cleared them.
+
+.. code-block:: none
+
+   [INFO DRT-0267] cpu time = 24:43:01, elapsed time = 02:44:27, memory = 14041.50 (MB), peak = 17486.19 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Detailed route: 0 violations
+   Design area 71183 um^2 76% utilization.
+
+On the routed database with extracted parasitics, before the ECO stage, the top had
++25.8 ps of setup and −21.2 ps of hold over the slow and fast corners (the stage
+loads both), and nine pins over the 320 ps slew limit
+(the worst a clock gate's enable at 376 ps); the ECO stage buffered the nine nets and
+added 48 hold buffers before rerouting them.

@@ -43,4 +43,7 @@ violations.
                                route
 25  tile on its new tree       GDS, SIGNOFF PASS    +84.7     0        +7.9 (FF)  0         0      4,711 (cells)   tile clock tree
 26  top on run 25's views      global route         +1.5      0        −0.8 (SS)  0         n/a    93,709 (die)    port edges
+27  top detailed route         detailed route       +25.8     0        −21.2      n/a       0      93,709 (die)    port edges
+                               (extracted, before
+                               ECO)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================
