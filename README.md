@@ -18,18 +18,20 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 The design is not signed off. The tile, on its new clock tree, passes its whole
-sign-off run in both modes (`SIGNOFF PASS`, run 25). The top has been built again on
-that tile's views to global route (run 26) and is in detailed route (run 27). The
-top's earlier route (run 20) stalled on 263 violations between `VSS` and the ports of
-the north and south edges; the power grid now ends the stacks of the rail nearest each
-of those edges at M3 and feeds that rail by M3 jumpers from the next one
-([runs/12-top-edge-rails.rst](runs/12-top-edge-rails.rst)). The top has no GDS,
-extraction or sign-off run yet. Every open item is a row in `signoff/pending`.
+sign-off run and the release bars in both modes (`SIGNOFF PASS`, run 25). The top has
+been built again on that tile's views and is detail-routed without violation (run 27,
+eight passes in 2 hours 44 minutes on twelve threads). The top's earlier route (run 20)
+had stalled on 263 violations between `VSS` and the ports of the north and south
+edges; the power grid now ends the stacks of the rail nearest each of those edges at M3
+and feeds that rail by M3 jumpers from the next one
+([runs/12-top-edge-rails.rst](runs/12-top-edge-rails.rst)). The top's ECO stage, final
+step, extraction, GDS and whole sign-off run are next; every open item is a row in
+`signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst). The tile's come from run 25 on
 the flow of commit 618399b (sign-off by `signoff run signoff/dem_tile.toml -j 4
---record`), the top's from run 26 on the same commit and, for its netlist checks,
-from run 21 on the earlier tile. The RTL is that of commit 514b946. Function figures
+--record`, then `--release`), the top's from runs 26 and 27 on the same commit and,
+for its netlist checks, from run 21 on the earlier tile. The RTL is that of commit 514b946. Function figures
 are from `signoff run --only lock,design,bench,mutants,coverage` on that RTL. Figures
 that rest on the SRAMs' typical-only model, or on parasitics estimated from placement,
 are marked as estimates.
@@ -51,9 +53,9 @@ are marked as estimates.
 | tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | run 25 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
-| top setup at SS | no negative slack | +6.6 ps after the tree, +1.5 ps at global route (estimate: the worst path ends at an SRAM) | run 26 (open) |
-| top hold at SS and FF | no negative slack | −0.8 ps SS, +0.2 ps FF at global route | run 26 (open) |
-| top detailed route | no violation | run 20 stalled at 263 (all `VSS` against edge ports); run 27 in progress | runs 20, 27 (open) |
+| top setup at SS | no negative slack | +1.5 ps at global route (estimate: the worst path ends at an SRAM); +25.8 ps routed and extracted, before the ECO stage | runs 26, 27 (open) |
+| top hold at SS and FF | no negative slack | −0.8 ps SS, +0.2 ps FF at global route; −21.2 ps routed and extracted, before the ECO stage | runs 26, 27 (open) |
+| top detailed route | no violation | 0 violations and 0 antenna violations after 8 passes (run 20 had stalled at 263) | run 27 |
 | top netlist at global route | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, structure, crossings and size passed | run 21 |
 | top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.9% routed | `make floorplan-rules`, run 18 |
 | SLVT share | at most 32% of cells | 0.17% (routed tile, top at global route) | `make slvt-share` |
@@ -95,18 +97,14 @@ Closed:
 
 Open:
 
-- the top's detailed route (run 27, on the views of the tile of run 25). The earlier
-  route (run 20) stalled on 263 violations between `VSS` and the ports of the north and
-  south edges; with the edge rails fed by M3 jumpers, run 27's report after pass 1 has
-  no violation at the south edge and only ordinary ones at the north edge
-  ([runs/12-top-edge-rails.rst](runs/12-top-edge-rails.rst));
-- after it: the top's hold ECO (`make top-eco`), GDS, extraction and whole sign-off
-  run, with its IR drop, DRC and LVS;
+- the top's hold ECO on its routed database (`make top-eco`; before it, −21.2 ps of
+  hold and nine pins over the slew limit), final step, GDS, extraction and whole
+  sign-off run, with its IR drop, DRC and LVS;
 - the own checks on the final top: flat timing with extracted parasitics, power with
   extracted parasitics, the top's scan chains and latency on its final netlist;
 - the top's hand-off views (the tile's are written by `make views`' rules) and a whole
   `make signoff` from a clean checkout. Its stages take longer than one working
-  session of the build machine (the top's detailed route alone about two hours on
+  session of the build machine (the top's detailed route alone 2 hours 44 minutes on
   twelve threads), so such a run goes on from the stages that it has finished; every
   stage's stamp holds the content of its inputs.
 
