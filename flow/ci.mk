@@ -3,10 +3,11 @@
 CI_DIR := $(BUILD)/ci
 
 # Threads
-# .ci/run gives make three jobs, and CI holds six threads among them: the top's function run takes three, the
-# tile's two, and every other job one. Global placement gains little from more threads.
-CI_TOP_CORES := 3
-CI_TILE_CORES := 2
+# .ci/run gives make three jobs, and CI holds ten threads among them: the top's function run takes six, the
+# tile's three, and every other job one. The top's mutants are the longest path (19 minutes on three threads).
+# Global placement gains little from more threads.
+CI_TOP_CORES := 6
+CI_TILE_CORES := 3
 CI_SETTINGS := TILE_VIEWS_FROM=place NUM_CORES=1 TOP_THREADS=1
 
 .PHONY: ci ci-steps ci-model ci-vectors ci-function-top ci-function-tile ci-early-tile ci-early-top four-state
