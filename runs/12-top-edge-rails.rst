@@ -160,3 +160,10 @@ On the routed database with extracted parasitics, before the ECO stage, the top 
 loads both), and nine pins over the 320 ps slew limit
 (the worst a clock gate's enable at 376 ps); the ECO stage buffered the nine nets and
 added 48 hold buffers before rerouting them.
+
+The ECO stage then began its reroute of the 108 nets that it had touched. The router's
+first pass visits the whole die and had covered 30% (682 violations open) after about
+half an hour on the stage's four threads, so the stage was stopped before the end of
+the working session; nothing of it was kept. The stage now sets twelve threads for
+its reroute. The ECO, final step, extraction and GDS of the top run next, from the
+routed database of run 27, whose inputs have not changed.

@@ -49,6 +49,9 @@ if {[llength $touched] == 0} {
 eco_destroy_wires $touched
 eco_fill
 check_supply_pins
+# The reroute's first pass visits the whole die. On the stage's four threads it had covered 30% after half an hour
+# (run 27's ECO, stopped), so it takes the detailed route's twelve, fixed here so that runs repeat exactly.
+set_thread_count 12
 eco_reroute $reports.drc.rpt
 check_antennas -report_file $reports.antenna.rpt
 report_design_area
