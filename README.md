@@ -92,8 +92,10 @@ Closed:
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing and
   the floorplan rules;
-- `make signoff` and `make views` written; CI passed in 27 minutes on a clean clone
-  (with the tile's detailed route running beside it), against an aim of about 20.
+- `make signoff` and `make views` written; CI passed in 26 minutes on a clean clone of
+  commit 3e50452 (with the top's ECO stage running beside it for most of it), against
+  an aim of about 20. Giving the function runs more threads took the top's mutants from
+  19 to 12 minutes, so the longest path is now the flows' part of CI.
 
 Open:
 
