@@ -55,5 +55,6 @@ include flow/dem_tile/tile.mk
 include flow/dem_top/top.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/pictures.mk
 include flow/signoff.mk
 include flow/ci.mk

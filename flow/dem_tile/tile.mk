@@ -244,9 +244,3 @@ ci-tile: $(TILE_DIR)/5_gplace.odb
 	@$(call ci_checks,$<,$(TILE_SDC),$(TILE_DIR)/ci_func.log,layout)
 	@$(call ci_checks,$<,$(TILE_SHIFT_SDC),$(TILE_DIR)/ci_shift.log,)
 	@$(call floorplan_check,$<,flow/dem_tile/floorplan_rules.tcl,$(TILE_DIR)/ci_floorplan.log,$(TILE_SETTINGS))
-
-# Picture of the routed tile for the run records
-TILE_PICTURE_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
-
-runs/layout_tile_routed.png: $(TILE_DIR)/6_final.def flow/dem_tile/routed_image.py
-	klayout -zz -rd layout=$< -rd lefs='$(TILE_PICTURE_LEFS)' -rd png=$@ -r flow/dem_tile/routed_image.py
