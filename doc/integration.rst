@@ -229,9 +229,18 @@ weights at zero and a sample away from full scale, the error is +64 for a phase 
 dither sign was 0 and −64 for sign 1.
 
 A cycle with ``obs_valid`` low is not counted, so the receiver can leave out words that
-it cannot measure. ``obs_chan`` changes only when a visit starts, and the correlator
-itself keeps errors from being paired with another channel's selections across a
-switch or an unmute.
+it cannot measure. ``obs_chan`` changes only in the second cycle of a visit's settling,
+29 cycles before the visit's first cycle, and the correlator itself keeps errors
+from being paired with another channel's selections across a switch or an unmute.
+
+The receiver may take up to ``OBS_SWITCH`` = 32 cycles to follow a change. When
+``obs_chan`` changes in cycle *n*, the errors returned for the words of cycles *n* to
+*n* + 31 (in cycles *n* + 12 to *n* + 43) may belong to either channel or to none, with
+``obs_valid`` set or not. From the word of cycle *n* + 32 on they must belong to the new
+channel, and that word is the first that the visit can count. A receiver that needs
+longer than 32 cycles to retune would have its stale errors counted against the new
+channel's selections, so the chip must meet this figure; it is a constant of the design
+like ``OBS_DELAY``.
 
 Register ring
 -------------
@@ -360,6 +369,27 @@ the top's configuration includes the file, and otherwise feeds the M9 pins over 
 whole length. The routed tile drops 0.35% on ``VDD`` and 0.34% on ``VSS`` in its own
 sign-off run, with 15.3 mW at TT on the ``workload`` run. The top's drop analysis needs
 the routed top and has not run.
+
+What the chip provides
+----------------------
+
+- **At the keep-out**: the sample-clock receiver and its ESD clamp, placed and routed
+  by the chip on M1 to M7 inside the keep-out box that ``build/dem_top/floorplan.txt``
+  gives, and a short wire from the receiver to ``clk`` on M5 at the south edge beside
+  the keep-out's west side. The block has no cells, rows or wires there on M1 to M7,
+  and its M8 and M9 straps pass over it; the chip's circuits there take their supply
+  from those straps through their own vias, or from the chip's own supply, and use no
+  M8 or M9 of their own.
+- **On M9**: ``VDD`` and ``VSS`` bumps over the whole block, on the block's M9 straps.
+  The drop figures assume 16 µm pads on a 40 µm grid, ``VDD`` and ``VSS`` alternating like
+  a checkerboard (``signoff/dem_top.bumps.toml``). A sparser or wider pitch raises the
+  top's drop and has to be analysed again.
+- **On M8 and M9**: nothing of its own over the block. Both layers carry the block's
+  grid over the whole outline, 1.6 µm straps with one ``VDD`` and one ``VSS`` every 8 µm,
+  and the block's timing and drop figures count on them.
+- **At the other edges**: the drivers, loads and budgets of the port tables above, with
+  ``scan_en`` held at 0 in functional mode and the two resets as described under
+  Resets.
 
 Hand-off views
 --------------

@@ -513,8 +513,8 @@ of the south edge, which blocks placement and routing on M1 to M7.
 
 The top builds one clock tree from ``clk`` to the tiles, the SRAMs and its own
 registers. The tiles' clock pins sit in the middle of their north edges, so the trunk
-runs along the spine. Each tile has its own tree behind its clock pin (about 440 to 490 ps
-at SS in its slow view), so the top's tree must reach every tile's clock pin earlier than its own registers
+runs along the spine. Each tile has its own tree behind its clock pin (343 ps
+at SS in the slow view of the routed tile, run 25 of the run record), so the top's tree must reach every tile's clock pin earlier than its own registers
 by that insertion delay: the registers on both sides of every tile boundary are then
 clocked together, which the tile's port budgets assume. ``ring_clk`` has a small tree
 of its own.

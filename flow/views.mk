@@ -50,6 +50,9 @@ check_sdc = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=$(FLOW_COMMON) CORNER_LIBS='$(3)'
 	|| { grep -E "^(PASS|FAIL)|ERROR" $(basename $@).check.log; rm -f $@; exit 1; }; \
 	grep -E "^(PASS|FAIL)" $(basename $@).check.log
 
+# The resolved files stay in the level's folder after the copy, so that a second make views does not write them again
+.PRECIOUS: $(TILE_DIR)/dem_tile_%.sdc $(TOP_DIR)/dem_top_%.sdc
+
 # Settings of the writing session
 sdc_settings = STAGE_SPEF=$< SDC_SLACK=$(basename $@).slack
 
