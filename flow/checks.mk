@@ -41,9 +41,9 @@ CHECK_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF_D
 CHECK_SRAM_MODELS := tb/fakeram7_256x32.v tb/fakeram_256x64.v
 
 .PHONY: own-checks check-netlists gated-flops slvt-share scan-shift scan-shift-tile scan-shift-top power-reports \
-	latency-lanes latency-lanes-rtl flat-timing floorplan-rules
+	latency-lanes latency-lanes-rtl flat-timing floorplan-rules tile-wells tile-wells-bad
 
-own-checks: gated-flops slvt-share scan-shift power-reports latency-lanes flat-timing floorplan-rules
+own-checks: gated-flops slvt-share scan-shift power-reports latency-lanes flat-timing floorplan-rules tile-wells
 
 # Netlists and parasitics
 # The databases belong to the flow of each level, so they are read here and never made: a missing one fails.
@@ -155,3 +155,17 @@ floorplan-rules:
 		|| tile=1; \
 	( $(call top_rules,$(CHECK_TOP_DB),$(CHECKS_DIR)/floorplan.dem_top.log) ) || top=1; \
 	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+
+# Well taps of the tile in the top's GDS, in place of sign-off's well check at the top, which traces the tile as a
+# black box and so sees its n-wells but not its taps. tile-wells-bad removes the taps first and must fail.
+CHECK_TOP_GDS ?= $(TOP_DIR)/6_final.gds
+tile-wells:
+	@[ -f $(CHECK_TOP_GDS) ] || { echo "FAIL   tile_wells   $(CHECK_TOP_GDS) does not exist"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/tile_wells.py $(CHECK_TOP_GDS) | tee $(CHECKS_DIR)/tile_wells.txt; exit $${PIPESTATUS[0]}
+
+tile-wells-bad:
+	@[ -f $(CHECK_TOP_GDS) ] || { echo "FAIL   tile_wells   $(CHECK_TOP_GDS) does not exist"; exit 1; }
+	@if $(PYTHON_EXE) scripts/tile_wells.py $(CHECK_TOP_GDS) --drop-taps; then \
+		echo "FAIL   tile_wells   passed with the tile's taps removed"; exit 1; \
+	else echo "PASS   tile_wells   fails with the tile's taps removed, as it must"; fi
