@@ -46,4 +46,8 @@ violations.
 27  top detailed route         detailed route       +25.8     0        −21.2      n/a       0      93,709 (die)    port edges
                                (extracted, before
                                ECO)
+28  top ECO, final, GDS        GDS, whole sign-off  +27.6     0        +0.8 (FF)  n/a       0      93,709 (die)    routed top
+                               run (FAIL: routing,
+                               ir, lvs; open:
+                               clocks, electrical)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================
