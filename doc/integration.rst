@@ -123,10 +123,30 @@ constraints time them as related clocks.
 
 Inside the block one tree runs from ``clk`` to the tiles, whose clock pins are in the
 middle of their north edges, to the SRAMs and to the top's registers. ``ring_clk`` has
-a small tree of its own. The clock trees are not built yet, since the flow ends at
-detailed placement, so the block's insertion delay and skew are open. The chip needs
-them, because the port budgets below are counted from the mean clock arrival at the
-block's registers and not from the ``clk`` pin.
+a small tree of its own. The chip needs the trees' insertion delay, because the port
+budgets below are counted from the mean clock arrival at the block's registers and not
+from the ``clk`` pin. On the routed block (run 28 of the run record, extracted):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - mean clock arrival at the block's registers
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 718 ps
+     - 533 ps
+     - 428 ps
+   * - ``ring_clk``
+     - 427 ps
+     - 336 ps
+     - 285 ps
+
+At SS the top's own registers on ``clk`` are clocked at 687 to 771 ps, the tiles' clock
+pins at 360 to 383 ps with 343 ps of insertion inside each tile, and the SRAMs at 708
+to 713 ps. The port registers lie within 51 ps of the mean at every corner.
 
 The ring reaches the core only through two-flop synchronizers. The block's constraints
 bound these crossings, and the scan hop from ``clk`` into the ring segment, to one core
@@ -366,9 +386,14 @@ and ``VSS`` alternating like a checkerboard. The power grid stage (``make top-pd
 writes the points where these bumps feed the M9 straps, and ``make top-bumps`` keeps a
 copy in ``signoff/dem_top.bumps.toml``. Sign-off feeds the grid at those points once
 the top's configuration includes the file, and otherwise feeds the M9 pins over their
-whole length. The routed tile drops 0.35% on ``VDD`` and 0.34% on ``VSS`` in its own
-sign-off run, with 15.3 mW at TT on the ``workload`` run. The top's drop analysis needs
-the routed top and has not run.
+whole length. The routed tile drops 0.33% on ``VDD`` and 0.34% on ``VSS`` in its own
+sign-off run, with 14.87 mW at TT on the ``workload`` run (run 25). The routed top (run
+28) drops within 0.80% everywhere but on the spine's first row over the tiles, whose
+``VDD`` rail has no via to M3 there and drops 8.06%; the ECO stage of run 29 moved the
+cells out of that row, and that database passes the drop analysis. At TT on the bench's full load the block takes 127.9 mW in its
+standard cells and 138.1 mW with the SRAMs, whose share is an estimate (``make
+power-reports``, gate-level activity, extracted parasitics, run 28); idle it takes 4.4%
+and with two channels calibrating 31.1% of the standard cells' full load.
 
 What the chip provides
 ----------------------
@@ -395,8 +420,7 @@ Hand-off views
 --------------
 
 ``make views`` writes every view of both levels into ``build/views/dem_tile/`` and
-``build/views/dem_top/``. The tile's views exist for the frozen design; the top's need
-its routed database, which is open.
+``build/views/dem_top/``, from the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -442,5 +466,7 @@ Known limitations
 - The top times each tile through the tile's Liberty view of each corner, so paths
   inside the tiles are not in the top's slack. Flat timing (``make flat-timing``) reads
   both levels' netlists and parasitics together to cover the boundary.
-- The top is not routed yet, so its final views, its drop analysis and the power reports
-  on final netlists are open.
+- The block is not signed off: the open items, each with its figure and cause, are in
+  the README and the run record. The top's views in ``build/views/`` come from run 29,
+  whose database misses hold by 31.2 ps at FF and setup by 6.9 ps at ``obs_chan[0]``. Sign-off's well check cannot see the tiles' taps at the
+  top; ``make tile-wells`` checks them in the block's GDS instead.

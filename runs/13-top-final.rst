@@ -81,8 +81,8 @@ DRC deck most of the rest. Its results by check:
      - fail
      - ``VDD`` 8.06% (56.5 mV at ``clkbuf_3_5_0_clk_regs``, 361.044, 151.74 µm) against 1.8%
    * - drc
-     - see below
-     - 
+     - pass
+     - 198 of 986 windows (below)
    * - lvs
      - fail
      - wells: 2,184 n-wells reach no tap
@@ -141,10 +141,17 @@ Each class, its cause and the fix in run 29's ECO:
 DRC
 ---
 
-The deck ran on the top's GDS in windows, as for the tile. Rules that stock blocks break
-too are not judged; at the top the deck also reports classes that the routed tile does
-not have, above all ``V7.M8.AUX.2`` (vias of the M7 to M8 grid narrower than the M8
-straps they land on). The verdict of the run on them is given below as it stands.
+The deck ran on 198 of the die's 986 windows of the top's GDS, as sign-off draws them,
+and passed: 208,784 markers lie in 19 rules that stock blocks break too and are not
+judged, and no other rule has a marker. Among the unjudged markers, ``V7.M8.AUX.2`` (vias
+of the M7 to M8 grid narrower than the M8 straps they land on) is the top's own, since
+the tile has no M7 or M8; the others are the tile's classes.
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 5483 s
+           note: the deck ran on 198 of the die's 986 windows; --seed draws others
+           note: 208784 markers lie in 19 rules that stock blocks break too, and are not judged
 
 Own checks on run 28
 --------------------
@@ -158,3 +165,93 @@ extracted parasitics of run 28 and the tile of run 25:
   parasitics: full load 127.850 mW in standard cells (138.076 mW with the SRAMs, an
   estimate, since the SRAMs' power rests on their typical-only model), idle 5.606 mW
   (4.4%), two channels with calibration 39.738 mW (31.1%).
+- latency: 8 cycles in all 32 lanes on the final netlists of both levels;
+- flat timing, both netlists with each tile's extracted parasitics by instance path,
+  propagated clocks, one corner a session: setup passes (+16.1 ps over the whole design,
+  +101.7 ps across tile boundaries at SS), hold fails across tile boundaries, −80.8 ps at
+  SS and −53.2 ps at FF, on paths from a tile's ``cal_sel`` register into the top's
+  ``u_cal_collect.held_sel``. The script is at fault there, not the layout: where a net
+  crosses a tile's edge, the session keeps the tile's parasitics of the driver's net
+  and drops the top's part of it, so the tile's ``BUFx2`` port buffer is timed into
+  0.5 fF where the top's routed wire adds 21 fF (sign-off's timing of the same path,
+  through the tile's view, has the wire: 32.7 ps on it and +5.3 ps of hold slack).
+  The clock and cell delays agree: the flat session clocks the tile's register at
+  618.3 ps, which is the view's 336.6 ps at the tile's clock pin plus the 281.7 ps
+  inside the tile that its arc holds. The same drop makes the boundary setup figures
+  optimistic. The check stays a listed miss until it joins the two levels' parasitics
+  of such nets.
+
+ECO again, with the fixes (run 29)
+----------------------------------
+
+The ECO stage ran again from run 27's routed database with the fixes above (``make
+top-eco`` on commit c46b45a, then the final step, extraction, GDS and timing):
+
+.. code-block:: none
+
+   ECO rails: 3 M2 rails and 3 M1-M2 via arrays cut back from the tiles' edges
+   ECO rows: 16 rows over the tiles' edges blocked in 49 pieces between their taps, 349 cells to move out of them
+   ECO clock: 196 clock pins on 30 nets over 50.0 ps at the slow corner
+   ECO clock: 38 repeaters, 1 groups left on their driver
+   ECO slew: 8 drivers sized up, 13 repeaters
+   ECO: 959 nets to reroute
+   ECO detailed route: 0 violations
+
+The reroute of 959 nets took seven passes (6,665, 1,034, 950, 52, 3, 3 and 0 violations)
+in 1 hour 58 minutes on twelve threads, with no antenna violation. Sign-off's layout,
+logic and timing checks then ran on it (``signoff run signoff/dem_top.toml --only``
+all but the function checks and the DRC deck, ``-j 8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 28
+     - run 29
+   * - ir
+     - ``VDD`` 8.06%
+     - pass
+   * - routing
+     - 8 shorts, the M2 rail on the tiles' north edges
+     - 8 shorts, the M1 rail on the tiles' north and south edges
+   * - slack
+     - pass
+     - fail: setup −6.9 ps at SS (``obs_chan[0]`` to its port), hold −5.4 ps at SS and
+       −31.2 ps at FF (65 endpoints)
+   * - electrical
+     - 3 pins over 320 ps at SS
+     - 24 pins over at every corner, worst 435 ps
+   * - lvs
+     - wells (``tool:``)
+     - wells (``tool:``)
+   * - others run
+     - pass
+     - pass: placement, size, structure, grid, equiv, crossings, parasitics, corners,
+       macros, gatesim, power, rtl
+
+So the drop is closed by moving the cells off the edge rows, and the M1 rail on the
+tiles' edges still covers their outlines. Timing and slew came out worse, for causes
+read from the paths:
+
+- The clock repeaters lengthened the clock path of their groups instead of shortening
+  it: the top's registers on ``clk`` now reach up to 828 ps at SS (771 ps in run 28).
+  The repeater of the 14 port and ``cal_active`` registers stands at the group's centre,
+  93 µm from the old driver, so the net into it is as long as the old leaf and the
+  repeater's delay comes on top. ``obs_chan[0]`` is now clocked 165 ps after its
+  launching register at FF, which gives the −31.2 ps of hold, and late for its output
+  budget, which gives the setup miss.
+- The slew repair worked over estimated wires on the nets it changed. A driver sized up
+  to x6 loads its own driver with four times the input capacitance, and the 24 pins over
+  the limit now sit at those inputs and on nets whose route came out longer than the
+  estimate (``place3779/A`` at 435 ps).
+
+Both need the top's tree and repair to see routed wires from the start rather than an
+ECO after the route. The next run of the top therefore changes the floorplan and the
+tree, which needs the top rebuilt from its floorplan (about five hours on this machine):
+one empty row between each tile and the rows of the spine and of the south strip, so
+that no rail lies on a tile's edge and every rail gets its vias; and the tree's leaf
+nets estimated with the resistance that the routed leaves show (the worst has 5.0 kΩ
+on about 200 µm of wire, some 25 Ω/µm) instead of M5's 19 Ω/µm, so that the builder
+adds the buffers that the routed leaves need. The ECO's rail
+cut, row clearing, clock repeaters and driver sizing are then not needed.
+

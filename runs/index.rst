@@ -50,4 +50,8 @@ violations.
                                run (FAIL: routing,
                                ir, lvs; open:
                                clocks, electrical)
+29  top ECO with edge rows,    GDS, sign-off run    −6.9      −6.9     −31.2 FF   n/a       0      93,709 (die)    routed top
+    clock repeaters            without DRC (IR
+                               passes; slack,
+                               electrical fail)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

@@ -1,5 +1,5 @@
-# Layout picture of a routed level from its DEF: the signal routing layers, and the outlines of the macros
-# (tiles and SRAMs) that a top places. Parameters: layout (DEF), lefs, png, width and height in pixels.
+# Layout picture of a routed level from its DEF: the signal routing layers, and at a top the M4 obstructions of
+# the macros (tiles and SRAMs), drawn first. Parameters: layout (DEF), lefs, png, width and height in pixels.
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -16,7 +16,7 @@ view.set_config("text-visible", "false")
 view.set_config("min-inst-label-size", "100000")
 view.set_config("ghost-cells-visible", "false")
 
-# One colour a routing layer, drawn from the lowest up; the cell outlines in grey, without fill
+# One colour a routing layer, drawn from the lowest up; the macros' obstructions in grey
 colours = {
     "M2": 0x4f81bd,
     "M3": 0x9bbb59,
@@ -33,11 +33,11 @@ for node in view.each_layer():
         node.frame_color = colours[name]
         node.dither_pattern = 1
         node.visible = True
-    elif name == "OUTLINE" and macro_outlines == "1":
-        node.fill_color = 0x000000
-        node.frame_color = 0x000000
-        node.dither_pattern = 1
-        node.width = 2
+    elif name == "M4.BLK" and macro_outlines == "1":
+        node.fill_color = 0xd9d9d9
+        node.frame_color = 0x595959
+        node.dither_pattern = 0
+        node.width = 1
         node.visible = True
     else:
         node.visible = False

@@ -8,7 +8,7 @@ element's error from the observation receiver and feeds a correction back into t
 binary segment. The block is built on ASAP7 as eight copies of one channel tile
 (`dem_tile`) under a top level (`dem_top`) with four SRAMs.
 
-![Placed top level (run 18)](runs/layout_top.png)
+![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 29)](runs/layout_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), integration notes in
@@ -17,29 +17,46 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. The tile, on its new clock tree, passes its whole
-sign-off run and the release bars in both modes (`SIGNOFF PASS`, run 25). The top has
-been built again on that tile's views and is detail-routed without violation (run 27,
-eight passes in 2 hours 44 minutes on twelve threads). The top's earlier route (run 20)
-had stalled on 263 violations between `VSS` and the ports of the north and south
-edges; the power grid now ends the stacks of the rail nearest each of those edges at M3
-and feeds that rail by M3 jumpers from the next one
-([runs/12-top-edge-rails.rst](runs/12-top-edge-rails.rst)). The top's ECO stage, final
-step, extraction, GDS and whole sign-off run are next; every open item is a row in
-`signoff/pending`.
+The design is not signed off. The tile passes its whole sign-off run and the release
+bars in both modes (`SIGNOFF PASS`, run 25). The top is routed without violation,
+extracted and streamed to GDS, and its first whole sign-off run (run 28) passes 24
+checks, among them setup and hold in every mode and corner, DRC, gate-level simulation,
+equivalence and the RTL match, but not routing, IR drop, LVS wells, clock slew and data
+slew ([runs/13-top-final.rst](runs/13-top-final.rst)):
+
+- the rail of the spine's first row and of the south strip's last row lies on the
+  tiles' edges: half its width covers each tile's outline (routing shorts against the
+  tiles' obstructions), and over a tile it has no via to M3, so the spine's first row
+  dropped 8.06% on `VDD` against 1.8%;
+- the clock tree's leaf nets are long on the routed top (77 of 3,823 clock pins over
+  60 ps at TT), and three long wires to tile inputs break the 320 ps slew limit;
+- sign-off's well check reads the tiles' n-wells at the top but not their taps, a fault
+  of the command (a `tool:` row); `make tile-wells` stands in and passes.
+
+A second ECO on the routed database (run 29) closed the drop by moving the cells off
+the tiles' edge rows, but its clock repeaters lengthened the clock paths they were to
+shorten and its slew repair worked over estimated wires: run 29 misses hold by 31.2 ps
+at FF, setup by 6.9 ps, and 24 pins break the slew limit. The build now holds run 29.
+The causes point to the floorplan and the tree, not to an ECO: the next run of the top
+leaves one empty row between each tile and the rows around it, and builds the tree over
+the leaf wires' routed resistance. Every open item is a row in `signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst). The tile's come from run 25 on
 the flow of commit 618399b (sign-off by `signoff run signoff/dem_tile.toml -j 4
---record`, then `--release`), the top's from runs 26 and 27 on the same commit and,
-for its netlist checks, from run 21 on the earlier tile. The RTL is that of commit 514b946. Function figures
-are from `signoff run --only lock,design,bench,mutants,coverage` on that RTL. Figures
-that rest on the SRAMs' typical-only model, or on parasitics estimated from placement,
-are marked as estimates.
+--record`, then `--release`). The top's come from run 28: its ECO stage as of commit
+d6c2529 on the detailed route of run 27 (flow of commit 618399b), sign-off by `signoff
+run signoff/dem_top.toml -j 6 --record` on commit 61fe64d, and the own checks by `make
+-k own-checks CHECK_STAGE=final` on its final databases; and from run 29, the ECO stage
+of commit c46b45a on the same route, with sign-off's layout, logic and timing checks
+(`--only`, DRC and the function checks left out) on commit 827d1d5. The layout picture
+and the hand-off views in `build/views/` are run 29's. The RTL is that of commit
+514b946. Figures that rest on the SRAMs' typical-only model, or on parasitics estimated
+from placement, are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 4 samples a cycle a channel | 4.00 | bench `workload` |
-| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the routed tile under the placed top |
+| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 28 |
 | bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels | `signoff run --only bench` |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; tile 100% | `signoff run --only coverage` |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
@@ -53,16 +70,25 @@ are marked as estimates.
 | tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | run 25 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
-| top setup at SS | no negative slack | +1.5 ps at global route (estimate: the worst path ends at an SRAM); +25.8 ps routed and extracted, before the ECO stage | runs 26, 27 (open) |
-| top hold at SS and FF | no negative slack | −0.8 ps SS, +0.2 ps FF at global route; −21.2 ps routed and extracted, before the ECO stage | runs 26, 27 (open) |
-| top detailed route | no violation | 0 violations and 0 antenna violations after 8 passes (run 20 had stalled at 263) | run 27 |
-| top netlist at global route | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, structure, crossings and size passed | run 21 |
-| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.9% routed | `make floorplan-rules`, run 18 |
-| SLVT share | at most 32% of cells | 0.17% (routed tile, top at global route) | `make slvt-share` |
-| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops` |
-| idle power | at most 15% of full load | 5.2% (estimate, placed netlists, gate-level activity) | `make power-reports` |
-| two channels with calibration | at most 40% of full load | 30.6% (estimate, placed netlists, gate-level activity) | `make power-reports` |
-| top static IR drop | 1.8% | not run | open |
+| top setup at SS | no negative slack | +27.6 ps, extracted (estimate: paths through the SRAMs rest on their typical-only model); run 29: −6.9 ps at `obs_chan[0]` | run 28; run 29 (open) |
+| top hold at SS and FF | no negative slack | +5.3 ps SS, +0.8 ps FF, extracted; run 29: −5.4 ps SS, −31.2 ps FF | run 28; run 29 (open) |
+| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 196.7 ps (77 of 3,823 pins over); port skew 51.0 ps at FF | run 28 (open) |
+| top data slew | 320 ps | 3 pins over at SS, worst 351.6 ps; run 29: 24 pins, worst 435 ps | runs 28, 29 (open) |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 24 checks passed; routing, IR and LVS wells failed; clocks and electrical open | run 28 |
+| top DRC | no class beyond a stock block's | passed on 198 of the die's 986 windows (208,784 markers in 19 rules that stock blocks break too) | run 28 |
+| top routing | no open or short | 8 shorts between the `VDD` rail and the tiles' obstructions at their edges (M2 in run 28, M1 in run 29) | runs 28, 29 (open) |
+| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 28 |
+| top detailed route | no violation | 0 violations after 8 passes, and 0 after the ECO's reroute | runs 27, 28 |
+| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 28 |
+| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 28 |
+| flat timing across the hierarchy | no negative slack at SS and FF | setup +16.1 ps; hold −80.8 ps SS, −53.2 ps FF on paths out of the tiles, where the script drops the top's wire of nets that cross a tile's edge (a miss of the script, listed) | `make flat-timing`, run 28 |
+| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 28 |
+| SLVT share | at most 32% of cells | 0.02% (68 of 285,790) | `make slvt-share`, run 28 |
+| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 28 |
+| full-load power, TT | reported | 127.85 mW standard cells, 138.08 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.41 mW | `make power-reports`, run 28 |
+| idle power | at most 15% of full load | 4.4% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 28 |
+| two channels with calibration | at most 40% of full load | 31.1% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 28 |
+| top static IR drop | 1.8% | run 28: `VDD` 8.06% on the spine's first row over the tiles, 0.80% elsewhere; run 29 passes | runs 28, 29 |
 | size | about 207,000 cells | about 259,000 cells in synthesis (30,329 a tile, 16,104 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 15 |
 
 ## RTL freeze
@@ -83,32 +109,41 @@ Closed:
 - full-size RTL of both levels, frozen; the MSB shaper's states are 5 bits, with the
   bound of ±14 proved in the specification and checked by a simulation assertion;
 - the self-checking bench (12 runs) passing on the RTL at both levels, on the tile's
-  synthesized and final netlists and on the top's netlist at global route, from random
+  synthesized and final netlists and on the top's final netlist (runs 28 and 29), from random
   initial states;
 - the four-state Icarus run, which also holds every muted tile's lane clock still;
 - the tile: routed to GDS on its shallower clock tree (313 to 405 ps at SS after the
   tree, 92 ps of skew) and signed off by a whole run of the command, release bars
   included (run 25);
+- the top: routed without violation, taken through its ECO stage, extracted and streamed
+  to GDS; its first whole sign-off run passes 24 checks (run 28);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
-  share, scan shift through every chain, latency per lane, power ratios, flat timing and
-  the floorplan rules;
-- `make signoff` and `make views` written; CI passed in 26 minutes on a clean clone of
-  commit 3e50452 (with the top's ECO stage running beside it for most of it), against
-  an aim of about 20. Giving the function runs more threads took the top's mutants from
-  19 to 12 minutes, so the longest path is now the flows' part of CI.
+  share, scan shift through every chain, latency per lane, power ratios, flat timing,
+  the floorplan rules and the tile's well taps in the top's GDS; all run on the final
+  databases of run 28;
+- the three power reports on the final netlists with extracted parasitics (run 28);
+- `make views` writes both levels' hand-off views (run 29's top);
+- CI passed on a clean clone of commit 827d1d5 in 50 minutes (`.ci/run` at low priority,
+  beside the top's ECO on twelve threads and a sign-off run on six jobs; 26 minutes on
+  a quieter machine, commit 3e50452).
 
 Open:
 
-- the top's hold ECO on its routed database (`make top-eco`; before it, −21.2 ps of
-  hold and nine pins over the slew limit), final step, GDS, extraction and whole
-  sign-off run, with its IR drop, DRC and LVS;
-- the own checks on the final top: flat timing with extracted parasitics, power with
-  extracted parasitics, the top's scan chains and latency on its final netlist;
-- the top's hand-off views (the tile's are written by `make views`' rules) and a whole
-  `make signoff` from a clean checkout. Its stages take longer than one working
-  session of the build machine (the top's detailed route alone 2 hours 44 minutes on
-  twelve threads), so such a run goes on from the stages that it has finished; every
-  stage's stamp holds the content of its inputs.
+- the top's sign-off: the rows on the tiles' edges (routing shorts; the IR drop that run
+  28 showed), the tree's long leaf nets (clock slew) and the long wires to tile inputs
+  (data slew), and in run 29 the timing that its ECO broke. Each needs the top rebuilt
+  from its floorplan with one empty row at each tile edge and a tree built over the
+  leaf wires' routed resistance; the ECO's rail cut, row clearing and clock repeaters
+  then go;
+- flat timing: the script drops the top's part of every net that crosses a tile's edge,
+  so its boundary figures are not valid (hold fails by 80.8 ps at SS where sign-off's
+  timing through the tile's view passes);
+- DRC on run 29's GDS (run 28's passed), and the own checks on run 29's netlists;
+- `signoff run --release` on the top, release 1.0, and a whole `make signoff` from a
+  clean checkout. Its stages take longer than one working session of the build machine
+  (the top's detailed route alone 2 hours 44 minutes on twelve threads, its ECO's
+  reroute up to 2 hours), so such a run goes on from the stages that it has finished;
+  every stage's stamp holds the content of its inputs.
 
 ## Building
 
