@@ -221,17 +221,25 @@ all but the function checks and the DRC deck, ``-j 8``):
    * - electrical
      - 3 pins over 320 ps at SS
      - 24 pins over at every corner, worst 435 ps
+   * - clocks
+     - slew at TT: 77 pins over 60 ps, worst 196.7 ps; port skew 51.0 ps
+     - slew at TT passes (54.5 ps); port skew fails: ``obs_chan[0]`` 104.0 ps after the
+       mean at SS, against 55.6
    * - lvs
      - wells (``tool:``)
      - wells (``tool:``)
+   * - goals
+     - pass
+     - error: the run left the bench out, so its figures were missing
    * - others run
      - pass
      - pass: placement, size, structure, grid, equiv, crossings, parasitics, corners,
-       macros, gatesim, power, rtl
+       macros, gatesim, power, rtl, sdc, constrained, exceptions, levels
 
-So the drop is closed by moving the cells off the edge rows, and the M1 rail on the
-tiles' edges still covers their outlines. Timing and slew came out worse, for causes
-read from the paths:
+So the drop is closed by moving the cells off the edge rows, and the repeaters bring
+every clock pin under 60 ps, but the M1 rail on the tiles' edges still covers their
+outlines. Timing, port skew and data slew came out worse, for causes read from the
+paths:
 
 - The clock repeaters lengthened the clock path of their groups instead of shortening
   it: the top's registers on ``clk`` now reach up to 828 ps at SS (771 ps in run 28).

@@ -35,8 +35,9 @@ slew ([runs/13-top-final.rst](runs/13-top-final.rst)):
 
 A second ECO on the routed database (run 29) closed the drop by moving the cells off
 the tiles' edge rows, but its clock repeaters lengthened the clock paths they were to
-shorten and its slew repair worked over estimated wires: run 29 misses hold by 31.2 ps
-at FF, setup by 6.9 ps, and 24 pins break the slew limit. The build now holds run 29.
+shorten for some groups (every clock pin is now under 60 ps, but `obs_chan[0]` is
+clocked 104 ps after the mean) and its slew repair worked over estimated wires: run 29
+misses hold by 31.2 ps at FF, setup by 6.9 ps, and 24 pins break the slew limit. The build now holds run 29.
 The causes point to the floorplan and the tree, not to an ECO: the next run of the top
 leaves one empty row between each tile and the rows around it, and builds the tree over
 the leaf wires' routed resistance. Every open item is a row in `signoff/pending`.
@@ -72,7 +73,7 @@ from placement, are marked as estimates.
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
 | top setup at SS | no negative slack | +27.6 ps, extracted (estimate: paths through the SRAMs rest on their typical-only model); run 29: −6.9 ps at `obs_chan[0]` | run 28; run 29 (open) |
 | top hold at SS and FF | no negative slack | +5.3 ps SS, +0.8 ps FF, extracted; run 29: −5.4 ps SS, −31.2 ps FF | run 28; run 29 (open) |
-| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 196.7 ps (77 of 3,823 pins over); port skew 51.0 ps at FF | run 28 (open) |
+| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | run 28: 196.7 ps (77 of 3,823 pins over), port skew 51.0 ps; run 29: 54.5 ps, port skew 104.0 ps at `obs_chan[0]` | runs 28, 29 (open) |
 | top data slew | 320 ps | 3 pins over at SS, worst 351.6 ps; run 29: 24 pins, worst 435 ps | runs 28, 29 (open) |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 24 checks passed; routing, IR and LVS wells failed; clocks and electrical open | run 28 |
 | top DRC | no class beyond a stock block's | passed on 198 of the die's 986 windows (208,784 markers in 19 rules that stock blocks break too) | run 28 |
