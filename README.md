@@ -160,7 +160,8 @@ Verilog, KLayout and Python 3.11.
 | `make tile-check`, `make top-check` | floorplan and scan targets on the placed databases |
 | `make tile-gds`, `make tile-final-timing` | the tile routed, extracted and streamed, with its timing by mode and corner |
 | `make top-grt`, `make top-eco`, `make top-gds` | the top on the routed tile's views: clock tree, global route, detailed route, the hold ECO on the routed database, and the GDS merged with the tile's |
-| `make own-checks` | gated flops, SLVT share, scan shift, power ratios from gate-level activity, latency per lane, flat timing and the floorplan rules; on the final databases once both levels have one |
+| `make own-checks` | gated flops, SLVT share, scan shift, power ratios from gate-level activity, latency per lane, flat timing, the floorplan rules and the tile's well taps in the top's GDS (`make tile-wells`; `make tile-wells-bad` shows it failing with the taps removed); on the final databases once both levels have one |
+| `make pictures` | the routed layout pictures of both levels in `runs/` |
 | `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each with `--record`, and the own checks; lists every part that failed |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and resolved SDC by mode of each level, in `build/views/` |
 | `make four-state` | the four-state Icarus run after reset |
