@@ -124,9 +124,8 @@ Closed:
   databases of run 28;
 - the three power reports on the final netlists with extracted parasitics (run 28);
 - `make views` writes both levels' hand-off views (run 29's top);
-- CI passed on a clean clone of commit 827d1d5 in 50 minutes (`.ci/run` at low priority,
-  beside the top's ECO on twelve threads and a sign-off run on six jobs; 26 minutes on
-  a quieter machine, commit 3e50452).
+- CI passed on a clean clone of commit 65c8ef5 in 27.5 minutes on a quiet machine
+  (`.ci/run`), against an aim of about 20; later commits change only the README.
 
 Open:
 
