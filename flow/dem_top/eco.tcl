@@ -26,7 +26,11 @@ eco_snapshot
 global_route -start_incremental
 # The slew repair works to 15% under the limit, since the nets that it buffers are timed over estimated wires
 # until they are routed: of the nine nets buffered in run 28, three came back over the limit after the reroute.
+# It runs with scan_en free: repair_design leaves a net under case analysis alone, and the tree's top-level
+# scan_en net (32 feed_data registers and u_tile0's scan_en pin, 81 fF) reached 376 ps at SS at global route.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
