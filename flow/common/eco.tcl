@@ -110,6 +110,27 @@ proc eco_fill {} {
   global_connect
 }
 
+# The pin named by the router's DRT-1231
+# The Tcl error carries only the message's id, so the pin is read from the message that the router wrote to the
+# stage's log (the log beside STAGE_OUT, as the makefiles name it). The last such message is the newest.
+proc eco_pin_without_access {message} {
+  if {[string first DRT-1231 $message] < 0} {
+    return ""
+  }
+  set log [file rootname $::env(STAGE_OUT)].log
+  if {![file exists $log]} {
+    return ""
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $found] == 0} {
+    return ""
+  }
+  return [lindex $found end]
+}
+
 # Reroute of the touched nets
 # The router can stop with DRT-1231 on a pin that lost its access point beside a new cell, on a net that was not
 # touched. That net's wires are then destroyed too and the route starts again, at most three times.
@@ -119,11 +140,20 @@ proc eco_reroute {drc_report} {
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -end_incremental
   for {set attempt 1} {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {incr attempt} {
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    set pin_name [eco_pin_without_access $message]
+    if {$attempt >= 3 || $pin_name eq ""} {
       error $message
     }
+    # The log writes the name with its brackets escaped, as the database may or may not hold it
     set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin_name, which is not in the database"
+    }
     set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
     puts "ECO: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
     eco_destroy_wires [list [$iterm getNet]]
