@@ -59,4 +59,9 @@ violations.
     50 µm clock repeaters
 31  top trees at global route  global route         +5.2      0        +9.7       0         n/a    93,709 (die)    top trees
     (tree C of eight)
+32  tile sign-off on the       GDS, whole sign-off  +84.7     0        +7.9 (FF)  0         0      8,190 (die)     top routed tree c
+    clean build                run: PASS
+33  top detailed route and     detailed route;      +42.0     0        −11.3      n/a       0      93,709 (die)    top routed tree c
+    ECO on tree C              ECO (reroute
+                               unfinished)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

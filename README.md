@@ -45,11 +45,17 @@ at global route among eight ([runs/14-top-trees.rst](runs/14-top-trees.rst)): re
 on clock wires over 50 µm, as in the tile, delayed whole gated groups past what the
 balancing follows (setup −102.2 ps, run 30), and over 100 µm the top meets setup
 (+5.2 ps) and hold (+9.7 ps) at global route with its port registers within 34 ps of the
-mean (run 31). That tree's detailed route came down to 10 violations (M3 spacings and shorts
-to the rails) by its eighth pass, as run 27's had, and was stopped in its ninth at the end
-of the working session; it runs again to its end before the ECO stage. The build holds
-the top at global route, and the routed figures below are still runs 28's and 29's. Every open item
-is a row in `signoff/pending`.
+mean (run 31). That tree's detailed route ended with no violation after nine passes in
+2 hours 12 minutes (run 33, [runs/15-top-routed-tree-c.rst](runs/15-top-routed-tree-c.rst)).
+Extracted, the routed top met setup by 42.0 ps and missed hold by 11.3 ps over SS and FF
+(74 endpoints, the worst an SRAM input, an estimate), with 34 pins over the slew limit;
+its ECO stage repaired both (70 hold buffers, 22 slew buffers, now with `scan_en` free,
+which also mends the top's `scan_en` net at 376 ps). Its reroute stopped once on a pin
+that the router found without access (`DRT-1231`), whose retry the stage now starts, and
+was still routing at the end of the working session, so the top's sign-off figures
+below are still runs 28's and 29's. The tile's whole sign-off run, repeated on the clean
+build, passes with run 25's figures to the last digit (run 32). Every open item is a row
+in `signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst). The tile's come from run 25 on
 the flow of commit 618399b, which a clean build on the flow of commit 304f8d9 reproduced
@@ -73,7 +79,7 @@ from placement, are marked as estimates.
 | mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run signoff/dem_tile.toml --only mutants` (survivors: four shaper terms that no reachable state exercises, and a gate enable term that the four-state run catches) |
 | four-state run after reset | no unknown output | 2,501 cycles known; muted lane clocks held in 5,444 tile cycles | `make four-state` |
-| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars | run 25 |
+| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars; the whole run again on the clean build with the same figures | runs 25, 32 |
 | tile setup at SS, 5% OCV, 33 ps | no negative slack | +84.7 ps, extracted | run 25 |
 | tile hold at SS and FF, 8 ps | no negative slack | +30.4 ps SS, +7.9 ps FF, extracted | run 25 |
 | tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 29.9 ps, 26.0 ps | run 25 |
@@ -89,7 +95,7 @@ from placement, are marked as estimates.
 | top DRC | no class beyond a stock block's | passed on 198 of the die's 986 windows (208,784 markers in 19 rules that stock blocks break too) | run 28 |
 | top routing | no open or short | 8 shorts between the `VDD` rail and the tiles' obstructions at their edges (M2 in run 28, M1 in run 29) | runs 28, 29 (open) |
 | top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap; signoff 1.6d on run 29's GDS reads the same | run 28 |
-| top detailed route | no violation | 0 violations after 8 passes, and 0 after the ECO's reroute | runs 27, 28 |
+| top detailed route | no violation | 0 violations after 8 passes, and 0 after the ECO's reroute (runs 27, 28); tree C: 0 after 9 passes, ECO reroute unfinished | runs 27, 28, 33 |
 | top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 28 |
 | top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 28 |
 | flat timing across the hierarchy | no negative slack at SS and FF | open: run 28's figures (hold −80.8 ps SS) dropped the top's piece of every boundary net and are not valid; with both levels' SPEF joined the check passes on the placed levels (ideal clocks, hold +14.0 ps FF) and awaits a routed top | `make flat-timing`, `make flat-timing-bad`; run 31 |
@@ -125,7 +131,7 @@ Closed:
 - the four-state Icarus run, which also holds every muted tile's lane clock still;
 - the tile: routed to GDS on its shallower clock tree (313 to 405 ps at SS after the
   tree, 92 ps of skew) and signed off by a whole run of the command, release bars
-  included (run 25);
+  included (run 25), and again by a whole run on the clean build (run 32);
 - the top: routed without violation, taken through its ECO stage, extracted and streamed
   to GDS; its first whole sign-off run passes 24 checks (run 28);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
@@ -143,8 +149,8 @@ Open:
 
 - the top's sign-off: routing shorts and the drop at the tiles' edges, clock slew and
   data slew, all from runs 28 and 29. The floorplan, tree and ECO changes for them are
-  committed and the top has reached global route on them (run 31, setup and hold met,
-  no overflow), but its detailed route, ECO and sign-off run are still to come;
+  committed and the top is routed on them without violation (run 33), but its ECO
+  reroute, final step and sign-off run are still to come;
 - flat timing on a routed top: the check now joins the two levels' parasitics into one
   SPEF, checked on a generated case (`make flat-timing-bad`) and run on the placed
   levels, but not yet on a routed top;
