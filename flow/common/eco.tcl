@@ -110,14 +110,8 @@ proc eco_fill {} {
   global_connect
 }
 
-# The pin named by the router's DRT-1231
-# The Tcl error carries only the message's id, so the pin is read from the message that the router wrote to the
-# stage's log (the log beside STAGE_OUT, as the makefiles name it). The last such message is the newest.
-proc eco_pin_without_access {message} {
-  if {[string first DRT-1231 $message] < 0} {
-    return ""
-  }
-  set log [file rootname $::env(STAGE_OUT)].log
+# The pin named by the router's DRT-1231, read from a route session's log
+proc eco_pin_without_access {log} {
   if {![file exists $log]} {
     return ""
   }
@@ -131,18 +125,39 @@ proc eco_pin_without_access {message} {
   return [lindex $found end]
 }
 
-# Reroute of the touched nets
-# The router can stop with DRT-1231 on a pin that lost its access point beside a new cell, on a net that was not
-# touched. That net's wires are then destroyed too and the route starts again, at most three times.
-proc eco_reroute {drc_report} {
+# Reroute of the touched nets, and the stage's database
+# The incremental global route ends here and its database is written; the detailed route then runs in a session of
+# its own (eco_route.tcl), which checks antennas and writes STAGE_OUT. The router can stop with DRT-1231 on a pin
+# that it finds without an access point, on a net that the ECO did not touch (run 33). Routing again in the same
+# session then kept the stopped attempt's routes: the top's violations stayed at 1,144 from the fourth pass on. So
+# each attempt starts from the written database in a new session, with the wires of every net named so far
+# destroyed, at most three times.
+proc eco_reroute {reports threads} {
   set block [ord::get_db_block]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -end_incremental
-  for {set attempt 1} {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {incr attempt} {
-    set pin_name [eco_pin_without_access $message]
+  write_db $reports.reroute_in.odb
+  set nets_file $reports.reroute_nets.txt
+  set nets {}
+  for {set attempt 1} {1} {incr attempt} {
+    set channel [open $nets_file w]
+    foreach name $nets {
+      puts $channel $name
+    }
+    close $channel
+    set log $reports.route$attempt.log
+    puts "ECO: detailed route, attempt $attempt, log in $log"
+    set ::env(REROUTE_IN) $reports.reroute_in.odb
+    set ::env(REROUTE_NETS) $nets_file
+    set ::env(REROUTE_REPORTS) $reports
+    if {![catch {exec openroad -no_init -no_splash -exit -threads $threads \
+                   [file join $::env(FLOW_COMMON) eco_route.tcl] >& $log}]} {
+      break
+    }
+    set pin_name [eco_pin_without_access $log]
     if {$attempt >= 3 || $pin_name eq ""} {
-      error $message
+      error "the ECO's detailed route failed, see $log"
     }
     # The log writes the name with its brackets escaped, as the database may or may not hold it
     set slash [string last / $pin_name]
@@ -154,16 +169,9 @@ proc eco_reroute {drc_report} {
     if {$inst eq "NULL"} {
       error "DRT-1231 names $pin_name, which is not in the database"
     }
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    puts "ECO: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
-    eco_destroy_wires [list [$iterm getNet]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "ECO: $pin_name has no access point, its net [$net getName] is routed again"
+    lappend nets [$net getName]
   }
-  if {![design_is_routed]} {
-    error "unrouted nets after the ECO"
-  }
-  set violations [detailed_route_num_drvs]
-  puts "ECO detailed route: $violations violations"
-  if {$violations > 0} {
-    error "the ECO's detailed route ends with $violations violations, listed in $drc_report"
-  }
+  puts "ECO: detailed route done in attempt $attempt"
 }

@@ -42,8 +42,5 @@ if {[llength $touched] == 0} {
 
 eco_destroy_wires $touched
 eco_fill
-eco_reroute $reports.drc.rpt
-check_antennas -report_file $reports.antenna.rpt
-report_design_area
-
-write_db $::env(STAGE_OUT)
+# The reroute writes the stage's database
+eco_reroute $reports $::env(NUM_CORES)

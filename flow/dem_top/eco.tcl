@@ -58,8 +58,5 @@ check_supply_pins
 # The reroute's first pass visits the whole die. On the stage's four threads it had covered 30% after half an hour
 # (run 27's ECO, stopped), so it takes the detailed route's fourteen, fixed here so that runs repeat exactly.
 set_thread_count 14
-eco_reroute $reports.drc.rpt
-check_antennas -report_file $reports.antenna.rpt
-report_design_area
-
-write_db $::env(STAGE_OUT)
+# The reroute writes the stage's database
+eco_reroute $reports 14
