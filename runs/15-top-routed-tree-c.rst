@@ -5,7 +5,8 @@ Runs: a whole sign-off run of the tile on the clean build of run 30 (``signoff r
 signoff/dem_tile.toml -j 2 --out build/signoff/dem_tile --record``, run 32); the top's
 detailed route on tree C (commit e1f162e, run 31's global route) to its end on fourteen
 threads, its ECO stage, final step, extraction, GDS and timing (``make top-final top-gds
-top-spef top-final-timing`` on commits ccd38fd and then cdee367, run 33).
+top-spef top-final-timing`` on commits ccd38fd and cdee367, run 33, whose ECO reroute did
+not converge and was stopped).
 
 The tile's sign-off again (run 32)
 ----------------------------------
@@ -96,7 +97,44 @@ The reroute stopped 17 minutes into its first pass:
    [ERROR DRT-1231] Pin u_correlator.u_accumulators.running\[1\]\[367\]$_SDFF_PP0_/SE does not have access point
 
 That register, its place and its net were as before the ECO, and no new or changed cell
-stood within 3 µm of it (read on a scratch copy of the stage up to its reroute). The stage
-already destroys the named net's wires and routes again on this error, but it looked for
-the pin in the Tcl error, which carries only ``DRT-1231``; the pin is now read from the
-stage's log (commit cdee367).
+stood within 3 µm of it (read on a scratch copy of the stage up to its reroute); the
+router's own ``pin_access``, run on that copy after the incremental global route, found an
+access point for every pin, this one included. The stage already destroyed the named net's
+wires and routed again on this error, but it looked for the pin in the Tcl error, which
+carries only ``DRT-1231``; the pin is now read from the stage's log (commit cdee367). With
+that, the stage routed again in the same session, and the second attempt started from the
+first one's state (its first pass began at 1,143 violations, where the first had
+stopped) and did not converge:
+
+====  ==========  =======
+pass  violations  minutes
+====  ==========  =======
+0     2,777       28.3
+1     2,002       29.6
+2     2,000       17.3
+3     1,182       16.1
+4     1,144       2.8
+5-8   1,144       about 1 each
+====  ==========  =======
+
+The run was stopped in its tenth pass. Its violations were not listed, since the stage asked
+for a report only at the end. Run 28's ECO had rerouted 959 nets from 6,665 to 0 in seven
+passes, so the plateau is taken to be the stopped attempt's routes, which the router keeps
+from one call to the next in a session and which the second call could not rip up.
+
+The reroute now runs in a session of its own (commit a16a80e): the ECO stage writes its
+database after the incremental global route (every one of the 196 touched nets had its
+guides in it, read on the scratch copy), and each attempt reads that database in a new
+session, destroys the wires of the nets that earlier attempts named, routes with a
+violation report after every pass, checks antennas and writes the stage's database; a
+route that ends with violations keeps its database beside the stage's name. A trial of the
+new session on the scratch copy read the database, destroyed the named net's wires and
+started routing. The ECO stage was started again on that commit at the end of the working
+session; its result is not part of this record.
+
+Not run
+-------
+
+The top's final step, extraction, GDS and sign-off run on tree C, the own checks on its
+final netlists, and the layout picture of the routed top on tree C (the README's picture is
+still run 29's).

@@ -62,6 +62,6 @@ violations.
 32  tile sign-off on the       GDS, whole sign-off  +84.7     0        +7.9 (FF)  0         0      8,190 (die)     top routed tree c
     clean build                run: PASS
 33  top detailed route and     detailed route;      +42.0     0        −11.3      n/a       0      93,709 (die)    top routed tree c
-    ECO on tree C              ECO (reroute
-                               unfinished)
+    ECO on tree C              ECO reroute stalled
+                               at 1,144 (stopped)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

@@ -50,10 +50,11 @@ mean (run 31). That tree's detailed route ended with no violation after nine pas
 Extracted, the routed top met setup by 42.0 ps and missed hold by 11.3 ps over SS and FF
 (74 endpoints, the worst an SRAM input, an estimate), with 34 pins over the slew limit;
 its ECO stage repaired both (70 hold buffers, 22 slew buffers, now with `scan_en` free,
-which also mends the top's `scan_en` net at 376 ps). Its reroute stopped once on a pin
-that the router found without access (`DRT-1231`), whose retry the stage now starts, and
-was still routing at the end of the working session, so the top's sign-off figures
-below are still runs 28's and 29's. The tile's whole sign-off run, repeated on the clean
+which also mends the top's `scan_en` net at 376 ps). Its reroute stopped on a pin that
+the router found without access (`DRT-1231`), and the retry in the same session kept the
+stopped attempt's routes and stalled at 1,144 violations; the stage now routes each
+attempt in a session of its own and was started again at the end of the working session.
+The top's sign-off figures below are still runs 28's and 29's. The tile's whole sign-off run, repeated on the clean
 build, passes with run 25's figures to the last digit (run 32). Every open item is a row
 in `signoff/pending`.
 
@@ -95,7 +96,7 @@ from placement, are marked as estimates.
 | top DRC | no class beyond a stock block's | passed on 198 of the die's 986 windows (208,784 markers in 19 rules that stock blocks break too) | run 28 |
 | top routing | no open or short | 8 shorts between the `VDD` rail and the tiles' obstructions at their edges (M2 in run 28, M1 in run 29) | runs 28, 29 (open) |
 | top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap; signoff 1.6d on run 29's GDS reads the same | run 28 |
-| top detailed route | no violation | 0 violations after 8 passes, and 0 after the ECO's reroute (runs 27, 28); tree C: 0 after 9 passes, ECO reroute unfinished | runs 27, 28, 33 |
+| top detailed route | no violation | 0 violations after 8 passes, and 0 after the ECO's reroute (runs 27, 28); tree C: 0 after 9 passes, its ECO reroute stalled at 1,144 | runs 27, 28, 33 |
 | top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 28 |
 | top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 28 |
 | flat timing across the hierarchy | no negative slack at SS and FF | open: run 28's figures (hold −80.8 ps SS) dropped the top's piece of every boundary net and are not valid; with both levels' SPEF joined the check passes on the placed levels (ideal clocks, hold +14.0 ps FF) and awaits a routed top | `make flat-timing`, `make flat-timing-bad`; run 31 |
@@ -150,7 +151,8 @@ Open:
 - the top's sign-off: routing shorts and the drop at the tiles' edges, clock slew and
   data slew, all from runs 28 and 29. The floorplan, tree and ECO changes for them are
   committed and the top is routed on them without violation (run 33), but its ECO
-  reroute, final step and sign-off run are still to come;
+  reroute (stalled in run 33, now in sessions of its own), final step and sign-off run
+  are still to come;
 - flat timing on a routed top: the check now joins the two levels' parasitics into one
   SPEF, checked on a generated case (`make flat-timing-bad`) and run on the placed
   levels, but not yet on a routed top;
