@@ -125,7 +125,7 @@ Inside the block one tree runs from ``clk`` to the tiles, whose clock pins are i
 middle of their north edges, to the SRAMs and to the top's registers. ``ring_clk`` has
 a small tree of its own. The chip needs the trees' insertion delay, because the port
 budgets below are counted from the mean clock arrival at the block's registers and not
-from the ``clk`` pin. On the routed block (run 28 of the run record, extracted):
+from the ``clk`` pin. On the routed block (run 34 of the run record, extracted):
 
 .. list-table::
    :header-rows: 1
@@ -136,17 +136,17 @@ from the ``clk`` pin. On the routed block (run 28 of the run record, extracted):
      - TT
      - FF
    * - ``clk``
-     - 718 ps
-     - 533 ps
-     - 428 ps
+     - 712 ps
+     - 528 ps
+     - 424 ps
    * - ``ring_clk``
-     - 427 ps
-     - 336 ps
-     - 285 ps
+     - 468 ps
+     - 355 ps
+     - 292 ps
 
-At SS the top's own registers on ``clk`` are clocked at 687 to 771 ps, the tiles' clock
-pins at 360 to 383 ps with 343 ps of insertion inside each tile, and the SRAMs at 708
-to 713 ps. The port registers lie within 51 ps of the mean at every corner.
+At SS the top's own registers on ``clk`` are clocked at 667 to 775 ps, the tiles' clock
+pins at 384 to 391 ps with 343 ps of insertion inside each tile, and the SRAMs at 709
+to 718 ps. The port registers lie within 48.1 ps of the mean at every corner.
 
 The ring reaches the core only through two-flop synchronizers. The block's constraints
 bound these crossings, and the scan hop from ``clk`` into the ring segment, to one core
@@ -387,15 +387,13 @@ writes the points where these bumps feed the M9 straps, and ``make top-bumps`` k
 copy in ``signoff/dem_top.bumps.toml``. Sign-off feeds the grid at those points once
 the top's configuration includes the file, and otherwise feeds the M9 pins over their
 whole length. The routed tile drops 0.33% on ``VDD`` and 0.34% on ``VSS`` in its own
-sign-off run, with 14.87 mW at TT on the ``workload`` run (run 25). The routed top (run
-28) drops within 0.80% everywhere but on the spine's first row over the tiles, whose
-``VDD`` rail has no via to M3 there and drops 8.06%; the ECO stage of run 29 moved the
-cells out of that row, and that database passes the drop analysis. The floorplan now
-leaves the rows on the tiles' edges out over the tiles (run 30), so that no rail lies
-there. At TT on the bench's full load the block takes 127.9 mW in its
-standard cells and 138.1 mW with the SRAMs, whose share is an estimate (``make
-power-reports``, gate-level activity, extracted parasitics, run 28); idle it takes 4.4%
-and with two channels calibrating 31.1% of the standard cells' full load.
+sign-off run, with 14.87 mW at TT on the ``workload`` run (run 25). The routed top drops
+0.95% on ``VDD`` and 1.09% on ``VSS`` (run 34); its floorplan leaves the rows on the
+tiles' edges out over the tiles, so that no rail lies there (run 28 had dropped 8.06% on
+such a rail). At TT on the bench's full load the block takes 128.1 mW in its standard
+cells and 138.3 mW with the SRAMs, whose share is an estimate (``make power-reports``,
+gate-level activity, extracted parasitics, run 34); idle it takes 4.5% and with two
+channels calibrating 31.2% of the standard cells' full load.
 
 What the chip provides
 ----------------------
@@ -470,7 +468,7 @@ Known limitations
   both levels' netlists together, with one SPEF in which each net that crosses a tile's
   edge is joined from its two pieces, to cover the boundary.
 - The block is not signed off: the open items, each with its figure and cause, are in
-  the README and the run record. The top's views were last written from run 29,
-  whose database misses hold by 31.2 ps at FF and setup by 6.9 ps at ``obs_chan[0]``;
-  the top is being routed again on a new floorplan and tree (runs 30 and 31). Sign-off's well check cannot see the tiles' taps at the
-  top; ``make tile-wells`` checks them in the block's GDS instead.
+  the README and the run record: the top's clock slew at TT (61 clock pins over 60 ps in
+  run 34) and flat hold at FF into ``u_tile7`` (−3.3 ps). The top's views were last
+  written from run 29, not from run 34. Sign-off's well check cannot see the tiles' taps
+  at the top; ``make tile-wells`` checks them in the block's GDS instead.

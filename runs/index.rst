@@ -64,4 +64,8 @@ violations.
 33  top detailed route and     detailed route;      +42.0     0        −11.3      n/a       0      93,709 (die)    top routed tree c
     ECO on tree C              ECO reroute stalled
                                at 1,144 (stopped)
+34  top ECO, final, GDS on     GDS, whole sign-off  +38.7     0        +3.4 (FF)  n/a       0      93,709 (die)    top sign-off tree c
+    tree C                     run (FAIL: three
+                               stale pending rows;
+                               open: clocks, lvs)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

@@ -8,7 +8,7 @@ element's error from the observation receiver and feeds a correction back into t
 binary segment. The block is built on ASAP7 as eight copies of one channel tile
 (`dem_tile`) under a top level (`dem_top`) with four SRAMs.
 
-![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 29)](runs/layout_top_routed.png)
+![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 34)](runs/layout_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), integration notes in
@@ -18,63 +18,44 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 The design is not signed off. The tile passes its whole sign-off run and the release
-bars in both modes (`SIGNOFF PASS`, run 25). The top is routed without violation,
-extracted and streamed to GDS, and its first whole sign-off run (run 28) passes 24
-checks, among them setup and hold in every mode and corner, DRC, gate-level simulation,
-equivalence and the RTL match, but not routing, IR drop, LVS wells, clock slew and data
-slew ([runs/13-top-final.rst](runs/13-top-final.rst)):
+bars in both modes (`SIGNOFF PASS`, run 25, and again on the clean build, run 32). The
+top, routed on its third clock tree and taken through its ECO stage, passes every check
+of its whole sign-off run but two (run 34, [runs/16-top-signoff-tree-c.rst](runs/16-top-signoff-tree-c.rst)):
+setup and hold in both modes at SS, TT and FF, data slew, routing, DRC, IR drop,
+gate-level simulation, equivalence and the RTL match all pass. The run reads `SIGNOFF
+FAIL` only because three pending rows of runs 28 and 29 no longer matched a failure; with
+them removed, slack, electrical and routing pass on the same database. Open:
 
-- the rail of the spine's first row and of the south strip's last row lies on the
-  tiles' edges: half its width covers each tile's outline (routing shorts against the
-  tiles' obstructions), and over a tile it has no via to M3, so the spine's first row
-  dropped 8.06% on `VDD` against 1.8%;
-- the clock tree's leaf nets are long on the routed top (77 of 3,823 clock pins over
-  60 ps at TT), and three long wires to tile inputs break the 320 ps slew limit;
-- sign-off's well check reads the tiles' n-wells at the top but not their taps, a fault
-  of the command (a `tool:` row); `make tile-wells` stands in and passes.
+- clock slew at TT: 61 of 3,823 clock pins over 60 ps (worst 99.7 ps). The worst leaves,
+  behind clock gates and the tree's wire repeaters, are routed on M2 and M3 although clocks
+  are given M4 to M7, and reach over 40 to 190 µm. The ECO stage now splits each such leaf
+  into groups of at most 30 µm with a buffer each; that run (run 35) was under way when
+  this was written;
+- flat timing across the hierarchy, first run on the routed top: hold misses by 3.3 ps at
+  FF on five paths into `u_tile7`, where the top read +3.4 ps through the tiles' views. The
+  same ECO run repairs paths captured in a tile with 7 ps more margin;
+- sign-off's well check at the top reads the tiles' n-wells but not their taps, a fault of
+  the command (a `tool:` row); `make tile-wells` stands in and passes.
 
-A second ECO on the routed database (run 29) closed the drop by moving the cells off
-the tiles' edge rows, but its clock repeaters lengthened the clock paths they were to
-shorten for some groups (every clock pin is now under 60 ps, but `obs_chan[0]` is
-clocked 104 ps after the mean) and its slew repair worked over estimated wires: run 29
-misses hold by 31.2 ps at FF, setup by 6.9 ps, and 24 pins break the slew limit.
-The causes point to the floorplan and the tree, not to an ECO. The top's floorplan now
-cuts the rows on each tile's north and south edge, and its power grid stage fails on any
-supply shape over a tile (none on the new floorplan, 48 on run 28's). Its tree was chosen
-at global route among eight ([runs/14-top-trees.rst](runs/14-top-trees.rst)): repeaters
-on clock wires over 50 µm, as in the tile, delayed whole gated groups past what the
-balancing follows (setup −102.2 ps, run 30), and over 100 µm the top meets setup
-(+5.2 ps) and hold (+9.7 ps) at global route with its port registers within 34 ps of the
-mean (run 31). That tree's detailed route ended with no violation after nine passes in
-2 hours 12 minutes (run 33, [runs/15-top-routed-tree-c.rst](runs/15-top-routed-tree-c.rst)).
-Extracted, the routed top met setup by 42.0 ps and missed hold by 11.3 ps over SS and FF
-(74 endpoints, the worst an SRAM input, an estimate), with 34 pins over the slew limit;
-its ECO stage repaired both (70 hold buffers, 22 slew buffers, now with `scan_en` free,
-which also mends the top's `scan_en` net at 376 ps). Its reroute stopped on a pin that
-the router found without access (`DRT-1231`), and the retry in the same session kept the
-stopped attempt's routes and stalled at 1,144 violations; the stage now routes each
-attempt in a session of its own and was started again at the end of the working session.
-The top's sign-off figures below are still runs 28's and 29's. The tile's whole sign-off run, repeated on the clean
-build, passes with run 25's figures to the last digit (run 32). Every open item is a row
-in `signoff/pending`.
+The own checks pass on run 34's final databases but for flat timing: scan shift through
+all 36 chains, 8 cycles of latency in all 32 lanes, the power ratios (idle 4.5%, two
+channels 31.2%), gated flops, SLVT share, the floorplan rules and the tiles' well taps.
+Every open item is a row in `signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst). The tile's come from run 25 on
 the flow of commit 618399b, which a clean build on the flow of commit 304f8d9 reproduced
-exactly (run 30) (sign-off by `signoff run signoff/dem_tile.toml -j 4
---record`, then `--release`). The top's come from run 28: its ECO stage as of commit
-d6c2529 on the detailed route of run 27 (flow of commit 618399b), sign-off by `signoff
-run signoff/dem_top.toml -j 6 --record` on commit 61fe64d, and the own checks by `make
--k own-checks CHECK_STAGE=final` on its final databases; and from run 29, the ECO stage
-of commit c46b45a on the same route, with sign-off's layout, logic and timing checks
-(`--only`, DRC and the function checks left out) on commit 827d1d5. The layout picture
-is run 29's. The top's tree is that of commit e1f162e, judged at global route (run 31). The RTL is that of commit
-514b946. Figures that rest on the SRAMs' typical-only model, or on parasitics estimated
-from placement, are marked as estimates.
+exactly (runs 30 and 32) (sign-off by `signoff run signoff/dem_tile.toml -j 4
+--record`, then `--release`). The top's come from run 34: the ECO stage of commit 36cdd9c
+on run 33's detailed route of tree C (flow of commit e1f162e), sign-off by `signoff run
+signoff/dem_top.toml -j 8 --record` on that commit, and the own checks by `make -k
+own-checks CHECK_STAGE=final` on its final databases. The layout picture is run 34's. The
+RTL is that of commit 514b946. Figures that rest on the SRAMs' typical-only model, or on
+parasitics estimated from placement, are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 4 samples a cycle a channel | 4.00 | bench `workload` |
-| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 28 |
+| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 34 |
 | bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels | `signoff run --only bench` |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; tile 100% | `signoff run --only coverage` |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
@@ -88,25 +69,25 @@ from placement, are marked as estimates.
 | tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | run 25 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
-| top setup at SS | no negative slack | +27.6 ps, extracted (estimate: paths through the SRAMs rest on their typical-only model); run 29: −6.9 ps at `obs_chan[0]` | run 28; run 29 (open) |
-| top hold at SS and FF | no negative slack | +5.3 ps SS, +0.8 ps FF, extracted; run 29: −5.4 ps SS, −31.2 ps FF | run 28; run 29 (open) |
-| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | run 28: 196.7 ps (77 of 3,823 pins over), port skew 51.0 ps; run 29: 54.5 ps, port skew 104.0 ps at `obs_chan[0]` | runs 28, 29 (open) |
-| top data slew | 320 ps | 3 pins over at SS, worst 351.6 ps; run 29: 24 pins, worst 435 ps | runs 28, 29 (open) |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 24 checks passed; routing, IR and LVS wells failed; clocks and electrical open | run 28 |
-| top DRC | no class beyond a stock block's | passed on 198 of the die's 986 windows (208,784 markers in 19 rules that stock blocks break too) | run 28 |
-| top routing | no open or short | 8 shorts between the `VDD` rail and the tiles' obstructions at their edges (M2 in run 28, M1 in run 29) | runs 28, 29 (open) |
-| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap; signoff 1.6d on run 29's GDS reads the same | run 28 |
-| top detailed route | no violation | 0 violations after 8 passes, and 0 after the ECO's reroute (runs 27, 28); tree C: 0 after 9 passes, its ECO reroute stalled at 1,144 | runs 27, 28, 33 |
-| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 28 |
-| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 28 |
-| flat timing across the hierarchy | no negative slack at SS and FF | open: run 28's figures (hold −80.8 ps SS) dropped the top's piece of every boundary net and are not valid; with both levels' SPEF joined the check passes on the placed levels (ideal clocks, hold +14.0 ps FF) and awaits a routed top | `make flat-timing`, `make flat-timing-bad`; run 31 |
-| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 28 |
-| SLVT share | at most 32% of cells | 0.02% (68 of 285,790) | `make slvt-share`, run 28 |
-| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 28 |
-| full-load power, TT | reported | 127.85 mW standard cells, 138.08 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.41 mW | `make power-reports`, run 28 |
-| idle power | at most 15% of full load | 4.4% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 28 |
-| two channels with calibration | at most 40% of full load | 31.1% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 28 |
-| top static IR drop | 1.8% | run 28: `VDD` 8.06% on the spine's first row over the tiles, 0.80% elsewhere; run 29 passes | runs 28, 29 |
+| top setup at SS | no negative slack | +38.7 ps, extracted (estimate: the worst path ends at an SRAM, whose timing rests on its typical-only model) | run 34 |
+| top hold at SS and FF | no negative slack | +10.4 ps SS, +3.4 ps FF, extracted, both modes | run 34 |
+| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 99.7 ps (61 of 3,823 pins over); port skew 48.1 ps at FF | run 34 (open) |
+| top data slew | 320 ps | 0 pins over, worst 310.7 ps at SS | run 34 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 24 checks passed; slack, electrical and routing failed only on stale pending rows and pass without them; clocks open (slew at TT), LVS wells open (`tool:`) | run 34 |
+| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (208,765 markers in 18 rules that stock blocks break too) | run 34 |
+| top routing | no open or short | 0 opens in 25,268 signal nets, 0 shorts, 0 rule violations | run 34 |
+| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 34 |
+| top detailed route | no violation | tree C: 0 after 9 passes (run 33); its ECO reroute 0 after 7 passes, in a second session after a `DRT-1231` stop | runs 33, 34 |
+| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 34 |
+| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 34 |
+| flat timing across the hierarchy | no negative slack at SS and FF | setup +38.7 ps SS, hold +10.4 ps SS; hold −3.3 ps at FF on five paths into `u_tile7` (open) | `make flat-timing`, run 34 |
+| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 34 |
+| SLVT share | at most 32% of cells | 0.05% (151 of 287,335) | `make slvt-share`, run 34 |
+| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 34 |
+| full-load power, TT | reported | 128.07 mW standard cells, 138.29 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.62 mW | `make power-reports`, run 34 |
+| idle power | at most 15% of full load | 4.5% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 34 |
+| two channels with calibration | at most 40% of full load | 31.2% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 34 |
+| top static IR drop | 1.8% | 0.95% `VDD`, 1.09% `VSS` | run 34 |
 | size | about 207,000 cells | about 259,000 cells in synthesis (30,329 a tile, 16,104 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 15 |
 
 ## RTL freeze
@@ -127,19 +108,21 @@ Closed:
 - full-size RTL of both levels, frozen; the MSB shaper's states are 5 bits, with the
   bound of ±14 proved in the specification and checked by a simulation assertion;
 - the self-checking bench (12 runs) passing on the RTL at both levels, on the tile's
-  synthesized and final netlists and on the top's final netlist (runs 28 and 29), from random
-  initial states;
+  synthesized and final netlists and on the top's final netlist (runs 28, 29 and 34), from
+  random initial states;
 - the four-state Icarus run, which also holds every muted tile's lane clock still;
 - the tile: routed to GDS on its shallower clock tree (313 to 405 ps at SS after the
   tree, 92 ps of skew) and signed off by a whole run of the command, release bars
   included (run 25), and again by a whole run on the clean build (run 32);
-- the top: routed without violation, taken through its ECO stage, extracted and streamed
-  to GDS; its first whole sign-off run passes 24 checks (run 28);
+- the top on tree C: routed without violation, taken through its ECO stage (whose reroute
+  now runs each attempt in a session of its own), extracted and streamed to GDS; its
+  whole sign-off run passes setup and hold in both modes and all corners, data slew,
+  routing, DRC, IR drop, gate-level simulation, equivalence and the RTL match (run 34);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing,
   the floorplan rules and the tile's well taps in the top's GDS; all run on the final
-  databases of run 28;
-- the three power reports on the final netlists with extracted parasitics (run 28);
+  databases of run 34, where all pass but flat timing;
+- the three power reports on the final netlists with extracted parasitics (run 34);
 - `make views` writes both levels' hand-off views (last run on run 29's top);
 - CI passed on a clean clone of commit 304f8d9 in 20.0 minutes (`.ci/run`, beside the
   tile's flow on eight threads), and on commit 21d3dfc, which adds the SPEF joiner's
@@ -148,15 +131,11 @@ Closed:
 
 Open:
 
-- the top's sign-off: routing shorts and the drop at the tiles' edges, clock slew and
-  data slew, all from runs 28 and 29. The floorplan, tree and ECO changes for them are
-  committed and the top is routed on them without violation (run 33), but its ECO
-  reroute (stalled in run 33, now in sessions of its own), final step and sign-off run
-  are still to come;
-- flat timing on a routed top: the check now joins the two levels' parasitics into one
-  SPEF, checked on a generated case (`make flat-timing-bad`) and run on the placed
-  levels, but not yet on a routed top;
-- DRC on run 29's GDS (run 28's passed), and the own checks on run 29's netlists;
+- the top's clock slew at TT (61 pins over 60 ps on ten long leaves routed on M2 and M3)
+  and flat hold at FF into `u_tile7` (−3.3 ps), both of run 34; the ECO stage's leaf
+  split and tile hold margin for them (run 35) had not finished routing when this was
+  written;
+- `make views` on run 34's top;
 - `signoff run --release` on the top, release 1.0, and a whole `make signoff` from a
   clean checkout. Its stages take longer than one working session of the build machine
   (the top's detailed route alone 2 hours 44 minutes on twelve threads, its ECO's
