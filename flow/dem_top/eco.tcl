@@ -20,10 +20,102 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 eco_snapshot
 
+# Clock leaves
+# A clock gate or a repeater of the tree drives its registers without a tree of its own, and where they spread
+# along the spine or up the centre column the routed leaf grew to 190 um: the routed top of run 34 had 61 clock
+# pins over sign-off's 60 ps at TT (worst 99.7 ps at cal_active[0], behind a repeater with 14 registers over 70 by
+# 24 um), and repair_design leaves clock nets alone. So every leaf net with a register clock pin over the limit
+# at SS, where these wire-bound leaves read 3 to 15% above TT, is split here: its loads are halved across the
+# longer side of their box until each group spans at most max_span um (width and height together), and every
+# group gets a buffer of its own at its centre, so that all the net's registers take one stage more alike. The
+# hold and setup repairs below then see the new arrivals. New clock wires are estimated at 40 ohm/um until they
+# are routed: the worst leaves of run 34 are routed on M2 and M3, not on the clocks' M4 to M7, and their SPEF
+# gives 36 to 42 ohm/um with the vias.
+proc clock_leaf_groups {loads max_span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || $width + $height <= $max_span} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+    [clock_leaf_groups [lrange $sorted $half end] $max_span]]
+}
+
+proc clock_pins_over {limit} {
+  set over {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+proc repair_clock_leaves {limit max_span} {
+  set_wire_rc -clock -resistance 4.0e-2 -capacitance 1.85e-1
+  # The timer's pins by database pin, since names with escaped brackets do not match in get_pins
+  set sta_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set nets {}
+  foreach pin [clock_pins_over $limit] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  set count 0
+  set loads_moved 0
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      # A buffer of the tree on the leaf takes the extra stage too, so that its registers move with the others.
+      if {![dict exists $sta_pins $iterm]} {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+          error "clock leaf [$net getName]: no timer pin for $name"
+        }
+        dict set sta_pins $iterm $pin
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no place for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend loads [list $iterm $x $y]
+    }
+    set groups [clock_leaf_groups $loads [um $max_span]]
+    puts [format "Clock leaf %s: %d loads in %d groups" [$net getName] [llength $loads] [llength $groups]]
+    foreach group $groups {
+      incr count
+      set pins [lmap load $group {dict get $sta_pins [lindex $load 0]}]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      set cell [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list [dbu $x] [dbu $y]] \
+        -buffer_name clock_leaf_$count -net_name clock_leaf_net_$count
+      incr loads_moved [llength $group]
+    }
+  }
+  puts [format "Clock leaves: %d nets split, %d buffers for %d clock pins" [llength $nets] $count $loads_moved]
+  puts [format "Clock pins over %.0f ps at SS after the split, new wires estimated: %d" $limit \
+    [llength [clock_pins_over $limit]]]
+}
+
 # Repair
 # As at global route, scan_en is freed for the hold repair of the scan hops, the delay cells are freed and SLVT
 # is kept out.
 global_route -start_incremental
+repair_clock_leaves 60 30
 # The slew repair works to 15% under the limit, since the nets that it buffers are timed over estimated wires
 # until they are routed: of the nine nets buffered in run 28, three came back over the limit after the reroute.
 # It runs with scan_en free: repair_design leaves a net under case analysis alone, and the tree's top-level
@@ -35,7 +127,14 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 set_dont_use *_ASAP7_75t_SL
+# Hold into the tiles
+# Flat timing of the routed top with its tiles' own parasitics (run 34) read hold at the tiles' inputs up to
+# 6.7 ps worse at FF than this stage read through the tiles' views: u_broadcast.wb_data into u_tile7's weight
+# bank at -3.3 ps flat against +3.4 ps here. Paths captured in a tile are repaired to 7 ps more: the clock's 8 ps
+# hold uncertainty is raised to 15 ps at the tiles' clock pins for the repair, and set back after it.
+set_clock_uncertainty -hold 15 [get_pins u_tile*/clk]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_clock_uncertainty -hold [get_pins u_tile*/clk]
 set_case_analysis 0 [get_ports scan_en]
 eco_place_new_cells
 check_macros_fixed
