@@ -176,7 +176,7 @@ although the routing stages give clocks M4 to M7, these leaves are routed on M2 
 ``net4134``: 17.4, 37.8 and 53.7 µm on M2, M3 and M4, 3.90 kΩ), some 36 to 42 Ω/µm with
 their vias, against the 25 Ω/µm that the tree stage estimates and M5's 19.
 
-Fix (run 35, under way): the ECO stage now splits every leaf with a register clock pin
+Fix (run 35, below): the ECO stage now splits every leaf with a register clock pin
 over 60 ps at SS (SS reads 3 to 15% above TT on these leaves) before its repairs. The
 leaf's loads are halved across the longer side of their box until each group spans at
 most 30 µm, and each group gets a BUFx4 (BUFx8 above eight loads) at its centre, so that
@@ -187,3 +187,97 @@ in place of 8. A trial of the stage up to its placement on a scratch copy split 
 with 40 buffers for 121 clock pins, left no clock pin over 60 ps at SS over estimated
 wires, and repaired hold with 133 buffers to +3.1 ps (the u_tile7 path at +5.4 ps against
 15 ps), with setup at +36.2 ps.
+
+Leaf split and tile hold margin (run 35)
+----------------------------------------
+
+Runs: the ECO stage of commit 5af8481 on run 33's detailed route, final step, extraction,
+GDS and timing (``make top-final top-gds top-spef top-final-timing``), a whole sign-off
+run (``signoff run signoff/dem_top.toml -j 12 --out build/signoff/dem_top --record``) and
+``make flat-timing CHECK_STAGE=final`` beside it.
+
+The stage split the same 15 leaves as its trial, with 40 buffers for 121 clock pins, then
+repaired as before (9 resized, 22 slew buffers) and repaired hold at 139 endpoints with
+133 buffers to +3.1 ps; 377 nets were rerouted. The first route attempt stopped on the
+same ``DRT-1231`` pin after 16 minutes and the second routed clean:
+
+====  ==========  =======
+pass  violations  minutes
+====  ==========  =======
+0     2,345       25.0
+1     884         21.9
+2     878         11.3
+3     8           12.2
+4     4           0.4
+5     4           0.2
+6     0           5.2
+====  ==========  =======
+
+.. code-block:: none
+
+   [INFO DRT-0267] cpu time = 15:01:24, elapsed time = 01:16:09, memory = 14700.97 (MB), peak = 18238.66 (MB)
+   ECO detailed route: 0 violations
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The flow's timing of the final database, one corner a session:
+
+.. code-block:: none
+
+   6_final_func_slow.rpt   worst slack max 37.31   worst slack min 17.55
+   6_final_func_fast.rpt   worst slack max 256.43  worst slack min 1.99
+   6_final_shift_slow.rpt  worst slack max 315.32  worst slack min 8.25
+   6_final_shift_fast.rpt  worst slack max 641.62  worst slack min 1.99
+   top registers on clk  3810  min 666.2  mean 716.5  max 809.2 ps   (SS; run 34: 667.0, 711.8, 774.7)
+
+Sign-off (run 35):
+
+.. code-block:: none
+
+   PASS  electrical   13 of 13 items passed, 116 s
+   PASS  slack        42 of 42 items passed, 117 s
+   OPEN  clocks       13 of 16 items passed, 968 s
+           fail port_skew/func/SS/clk: 0.084535 ns (at most 0.05555), obs_chan[0]$_SDFF_PN0_/CLK at 0.801, mean 0.7165; 2 of 564 port registers over
+           fail port_skew/func/TT/clk: 0.080421 ns (at most 0.05555), obs_chan[0]$_SDFF_PN0_/CLK at 0.6121, mean 0.5317; 1 of 564 port registers over
+           fail port_skew/func/FF/clk: 0.077767 ns (at most 0.05555), obs_chan[0]$_SDFF_PN0_/CLK at 0.5045, mean 0.4267; 1 of 564 port registers over
+   OPEN  lvs          6 of 7 items passed, 1042 s
+   PASS  mutants      2 of 2 items passed, 1334 s
+   PASS  drc          3 of 3 items passed, 2431 s
+   figures: ... power_mw=146.71 period_ns=1.111 setup_slack_ns=0.037313 hold_slack_ns=0.001993 ...
+   SIGNOFF OPEN dem_top (not signed off): 27 passed; open: lvs, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +37.3 ps at SS (into ``u_acc0.u_ram/wd_in[15]``, an estimate), hold +17.6 ps at SS
+and +2.0 ps at FF; clock slew at TT 55.1 ps, 0 of 3,823 pins over; data slew worst
+287.9 ps; IR drop 0.95% and 1.09%; DRC 0 errors in 258 rules on the same 198 windows
+(208,914 markers in 18 stock rules); routing, gate-level simulation, equivalence and the
+RTL match pass. The figures in ``runs/signoff.csv`` are this run's.
+
+The split cleared the clock slew at TT: both slew items pass, where run 34 had 61 pins
+over. It cost port skew: ``obs_chan[0]`` sat on ``clknet_3_5_0_clk_regs``, one of the
+split leaves, and its register now takes the new buffer's stage on top of a long leaf,
+84.5 ps after the mean at SS against the 55.6 ps limit (run 34: 40.5 ps). The split
+treats every register of a leaf alike and does not look at port registers, whose
+arrival the port budgets fix; that is the next change: a leaf that holds port
+registers must keep them within the limit, for example by giving them the group
+nearest the driver on the driver itself.
+
+Flat timing (run 35):
+
+.. code-block:: none
+
+   PASS   flat_timing  slow setup over the whole design: worst slack 37.3 ps, limit at least 0 ps
+   PASS   flat_timing  slow hold over the whole design: worst slack 17.6 ps, limit at least 0 ps
+   FAIL   flat_timing  fast hold across tile boundaries: worst slack -2.5 ps, limit at least 0 ps (propagated clocks)
+   FAIL   flat_timing  fast hold over the whole design: worst slack -2.5 ps, limit at least 0 ps
+
+The five paths into ``u_tile7``'s weight bank still miss, by 2.5 ps at worst (run 34:
+3.3 ps). The 7 ps taken for the margin was wrong: it compared the flat miss with the top's
+worst hold through the views (+3.4 ps), which lies on another path
+(``sample_data[175]`` into ``feed_data[175]``). On this path itself the top reads, through
+the tile's fast view, a required time of 275.1 ps of clock at ``u_tile7/clk`` plus 136.0 ps
+of hold arc, and with the 8 ps uncertainty about +12 ps of slack; flat timing reads
+-2.5 ps, some 15 ps apart. So the margin of 15 ps at the tiles' clock pins left these
+paths at +5.4 ps in the stage's own reading and added nothing to them. Why the view's
+hold arc at ``wb_data`` is about 15 ps shorter than the flat path through the tile's
+input buffer and ``hold2035`` is not explained yet, and is the next thing to read: a
+wrong view would hide hold misses at every tile input, while a margin only covers them.

@@ -68,4 +68,7 @@ violations.
     tree C                     run (FAIL: three
                                stale pending rows;
                                open: clocks, lvs)
+35  top ECO with clock leaf    GDS, whole sign-off  +37.3     0        +2.0 (FF)  n/a       0      93,709 (die)    top sign-off tree c
+    split and tile hold        run (OPEN: clocks
+    margin                     port skew, lvs)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

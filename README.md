@@ -8,7 +8,7 @@ element's error from the observation receiver and feeds a correction back into t
 binary segment. The block is built on ASAP7 as eight copies of one channel tile
 (`dem_tile`) under a top level (`dem_top`) with four SRAMs.
 
-![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 34)](runs/layout_top_routed.png)
+![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 35)](runs/layout_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), integration notes in
@@ -19,38 +19,37 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 The design is not signed off. The tile passes its whole sign-off run and the release
 bars in both modes (`SIGNOFF PASS`, run 25, and again on the clean build, run 32). The
-top, routed on its third clock tree and taken through its ECO stage, passes every check
-of its whole sign-off run but two (run 34, [runs/16-top-signoff-tree-c.rst](runs/16-top-signoff-tree-c.rst)):
-setup and hold in both modes at SS, TT and FF, data slew, routing, DRC, IR drop,
-gate-level simulation, equivalence and the RTL match all pass. The run reads `SIGNOFF
-FAIL` only because three pending rows of runs 28 and 29 no longer matched a failure; with
-them removed, slack, electrical and routing pass on the same database. Open:
+top, routed on its third clock tree and taken through its ECO stage, reads `SIGNOFF OPEN`
+in its last whole sign-off run: 27 checks pass, among them setup and hold in both modes
+at SS, TT and FF, clock slew, data slew, routing, DRC, IR drop, gate-level simulation,
+equivalence and the RTL match (run 35, [runs/16-top-signoff-tree-c.rst](runs/16-top-signoff-tree-c.rst)). Open:
 
-- clock slew at TT: 61 of 3,823 clock pins over 60 ps (worst 99.7 ps). The worst leaves,
-  behind clock gates and the tree's wire repeaters, are routed on M2 and M3 although clocks
-  are given M4 to M7, and reach over 40 to 190 µm. The ECO stage now splits each such leaf
-  into groups of at most 30 µm with a buffer each; that run (run 35) was under way when
-  this was written;
-- flat timing across the hierarchy, first run on the routed top: hold misses by 3.3 ps at
-  FF on five paths into `u_tile7`, where the top read +3.4 ps through the tiles' views. The
-  same ECO run repairs paths captured in a tile with 7 ps more margin;
+- port skew: `obs_chan[0]` is clocked 84.5 ps after the mean at SS against 55.6 ps (2 of
+  564 port registers over). Run 35's ECO split 15 long clock leaves, which cleared the
+  clock slew at TT that run 34 missed (61 pins over, worst 99.7 ps), but gave this port
+  register an extra stage; run 34 met port skew (48.1 ps). The split must keep port
+  registers within the limit;
+- flat timing across the hierarchy: hold misses by 2.5 ps at FF on five paths into
+  `u_tile7` (run 34: 3.3 ps), where the top reads about +12 ps through the tile's view;
+  the 15 ps between the two readings is not explained yet;
 - sign-off's well check at the top reads the tiles' n-wells but not their taps, a fault of
   the command (a `tool:` row); `make tile-wells` stands in and passes.
 
 The own checks pass on run 34's final databases but for flat timing: scan shift through
 all 36 chains, 8 cycles of latency in all 32 lanes, the power ratios (idle 4.5%, two
-channels 31.2%), gated flops, SLVT share, the floorplan rules and the tiles' well taps.
-Every open item is a row in `signoff/pending`.
+channels 31.2%), gated flops, SLVT share, the floorplan rules and the tiles' well taps; on
+run 35 only flat timing was run. Every open item is a row in `signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst). The tile's come from run 25 on
 the flow of commit 618399b, which a clean build on the flow of commit 304f8d9 reproduced
 exactly (runs 30 and 32) (sign-off by `signoff run signoff/dem_tile.toml -j 4
---record`, then `--release`). The top's come from run 34: the ECO stage of commit 36cdd9c
-on run 33's detailed route of tree C (flow of commit e1f162e), sign-off by `signoff run
-signoff/dem_top.toml -j 8 --record` on that commit, and the own checks by `make -k
-own-checks CHECK_STAGE=final` on its final databases. The layout picture is run 34's. The
-RTL is that of commit 514b946. Figures that rest on the SRAMs' typical-only model, or on
-parasitics estimated from placement, are marked as estimates.
+--record`, then `--release`). The top's sign-off figures come from run 35: the ECO stage
+of commit 5af8481 on run 33's detailed route of tree C (flow of commit e1f162e), sign-off
+by `signoff run signoff/dem_top.toml -j 12 --record` on that commit; the own checks other
+than flat timing from run 34 (ECO of commit 36cdd9c, `make -k own-checks
+CHECK_STAGE=final`). The layout picture is run 35's. The RTL is that of commit 514b946.
+Figures that rest on the SRAMs' typical-only model, or on parasitics estimated from
+placement, are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -69,25 +68,25 @@ parasitics estimated from placement, are marked as estimates.
 | tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | run 25 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
-| top setup at SS | no negative slack | +38.7 ps, extracted (estimate: the worst path ends at an SRAM, whose timing rests on its typical-only model) | run 34 |
-| top hold at SS and FF | no negative slack | +10.4 ps SS, +3.4 ps FF, extracted, both modes | run 34 |
-| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 99.7 ps (61 of 3,823 pins over); port skew 48.1 ps at FF | run 34 (open) |
-| top data slew | 320 ps | 0 pins over, worst 310.7 ps at SS | run 34 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 24 checks passed; slack, electrical and routing failed only on stale pending rows and pass without them; clocks open (slew at TT), LVS wells open (`tool:`) | run 34 |
-| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (208,765 markers in 18 rules that stock blocks break too) | run 34 |
-| top routing | no open or short | 0 opens in 25,268 signal nets, 0 shorts, 0 rule violations | run 34 |
+| top setup at SS | no negative slack | +37.3 ps, extracted (estimate: the worst path ends at an SRAM, whose timing rests on its typical-only model) | run 35 |
+| top hold at SS and FF | no negative slack | +17.6 ps SS, +2.0 ps FF, extracted, both modes | run 35 |
+| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 55.1 ps (0 of 3,823 pins over); port skew 84.5 ps at SS at `obs_chan[0]` (open); run 34: 99.7 ps and 48.1 ps | runs 34, 35 |
+| top data slew | 320 ps | 0 pins over, worst 287.9 ps at SS | run 35 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks passed; clocks open (port skew), LVS wells open (`tool:`) | run 35 |
+| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (208,914 markers in 18 rules that stock blocks break too) | run 35 |
+| top routing | no open or short | 0 opens, 0 shorts, 0 rule violations | runs 34, 35 |
 | top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 34 |
-| top detailed route | no violation | tree C: 0 after 9 passes (run 33); its ECO reroute 0 after 7 passes, in a second session after a `DRT-1231` stop | runs 33, 34 |
-| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 34 |
+| top detailed route | no violation | tree C: 0 after 9 passes (run 33); its ECO reroutes 0 after 7 passes each, in a second session after a `DRT-1231` stop | runs 33, 34, 35 |
+| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 35 |
 | top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 34 |
-| flat timing across the hierarchy | no negative slack at SS and FF | setup +38.7 ps SS, hold +10.4 ps SS; hold −3.3 ps at FF on five paths into `u_tile7` (open) | `make flat-timing`, run 34 |
+| flat timing across the hierarchy | no negative slack at SS and FF | setup +37.3 ps SS, hold +17.6 ps SS; hold −2.5 ps at FF on five paths into `u_tile7` (open) | `make flat-timing`, run 35 |
 | scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 34 |
 | SLVT share | at most 32% of cells | 0.05% (151 of 287,335) | `make slvt-share`, run 34 |
 | gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 34 |
 | full-load power, TT | reported | 128.07 mW standard cells, 138.29 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.62 mW | `make power-reports`, run 34 |
 | idle power | at most 15% of full load | 4.5% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 34 |
 | two channels with calibration | at most 40% of full load | 31.2% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 34 |
-| top static IR drop | 1.8% | 0.95% `VDD`, 1.09% `VSS` | run 34 |
+| top static IR drop | 1.8% | 0.95% `VDD`, 1.09% `VSS` | runs 34, 35 |
 | size | about 207,000 cells | about 259,000 cells in synthesis (30,329 a tile, 16,104 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 15 |
 
 ## RTL freeze
@@ -121,7 +120,7 @@ Closed:
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing,
   the floorplan rules and the tile's well taps in the top's GDS; all run on the final
-  databases of run 34, where all pass but flat timing;
+  databases of run 34, where all pass but flat timing (run 35: flat timing only);
 - the three power reports on the final netlists with extracted parasitics (run 34);
 - `make views` writes both levels' hand-off views (last run on run 29's top);
 - CI passed on a clean clone of commit 304f8d9 in 20.0 minutes (`.ci/run`, beside the
@@ -131,11 +130,9 @@ Closed:
 
 Open:
 
-- the top's clock slew at TT (61 pins over 60 ps on ten long leaves routed on M2 and M3)
-  and flat hold at FF into `u_tile7` (−3.3 ps), both of run 34; the ECO stage's leaf
-  split and tile hold margin for them (run 35) had not finished routing when this was
-  written;
-- `make views` on run 34's top;
+- the top's port skew at `obs_chan[0]` (run 35) and flat hold at FF into `u_tile7`
+  (−2.5 ps), as above;
+- `make views` and the own checks other than flat timing on run 35's top;
 - `signoff run --release` on the top, release 1.0, and a whole `make signoff` from a
   clean checkout. Its stages take longer than one working session of the build machine
   (the top's detailed route alone 2 hours 44 minutes on twelve threads, its ECO's
