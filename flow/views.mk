@@ -73,6 +73,6 @@ top-views: $(TOP_DIR)/dem_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/de
 $(TOP_DIR)/dem_top.lef: $(TOP_DIR)/6_final.odb flow/dem_tile/abstract.tcl
 	@$(call top_stage,flow/dem_tile/abstract.tcl,$<)
 
-$(TOP_DIR)/dem_top_%.lib: $(TOP_DIR)/6_final_%.spef $(TILE_DIR)/dem_tile_%.lib scripts/timing_view.tcl \
+$(TOP_DIR)/dem_top_%.lib: $(TOP_DIR)/6_final_%.spef $(TILE_DIR)/dem_tile_%.lib scripts/timing_view.tcl $(FLOW_COMMON)/timing_model.tcl \
 		flow/dem_tile/parasitics.tcl $(TOP_SDC) $(TOP_COMMON)
 	@$(call top_stage,scripts/timing_view.tcl,$(TOP_DIR)/6_final.odb,CORNER_LIBS='$(TOP_LIBS_$*)' STAGE_SPEF=$<)

@@ -1,7 +1,9 @@
-# Timing view of a level at one corner, from its final database and that corner's extracted parasitics
+# Timing view of a level at one corner, from its final database and that corner's extracted parasitics, with
+# the SDC's derates in its check arcs (flow/common/timing_model.tcl)
 set ::clock_tree_built 1
 set ::timing_model 1
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/timing_model.tcl
 source flow/dem_tile/parasitics.tcl
 
 # The top's SDC drives every input, its clock ports too, and write_timing_model would count that driving cell
@@ -26,4 +28,4 @@ load_stage $::env(STAGE_IN)
 load_parasitics
 
 set level [[ord::get_db_block] getName]
-write_timing_model -library_name [file rootname [file tail $::env(STAGE_OUT)]] -cell_name $level $::env(STAGE_OUT)
+write_derated_timing_model [file rootname [file tail $::env(STAGE_OUT)]] $level $::env(STAGE_OUT)

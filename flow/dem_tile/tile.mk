@@ -218,19 +218,19 @@ ifeq ($(TILE_VIEWS_FROM),place)
 $(TILE_DIR)/dem_tile.lef: $(TILE_DIR)/5_gplace.odb flow/dem_tile/abstract.tcl
 	@$(call openroad_stage,flow/dem_tile/abstract.tcl,$<,$(TILE_SDC),)
 
-$(TILE_DIR)/dem_tile_%.lib: $(TILE_DIR)/5_gplace.odb flow/dem_tile/views.tcl flow/dem_tile/parasitics.tcl $(TILE_COMMON)
+$(TILE_DIR)/dem_tile_%.lib: $(TILE_DIR)/5_gplace.odb flow/dem_tile/views.tcl $(FLOW_COMMON)/timing_model.tcl flow/dem_tile/parasitics.tcl $(TILE_COMMON)
 	@$(call openroad_stage,flow/dem_tile/views.tcl,$<,$(TILE_SDC),CORNER_LIBS='$(TILE_LIBS_$*)')
 else ifeq ($(TILE_VIEWS_FROM),cts)
 $(TILE_DIR)/dem_tile.lef: $(TILE_DIR)/7_cts.odb flow/dem_tile/abstract.tcl
 	@$(call openroad_stage,flow/dem_tile/abstract.tcl,$<,$(TILE_SDC),)
 
-$(TILE_DIR)/dem_tile_%.lib: $(TILE_DIR)/7_cts.odb flow/dem_tile/views.tcl flow/dem_tile/parasitics.tcl $(TILE_COMMON)
+$(TILE_DIR)/dem_tile_%.lib: $(TILE_DIR)/7_cts.odb flow/dem_tile/views.tcl $(FLOW_COMMON)/timing_model.tcl flow/dem_tile/parasitics.tcl $(TILE_COMMON)
 	@$(call openroad_stage,flow/dem_tile/views.tcl,$<,$(TILE_SDC),CORNER_LIBS='$(TILE_LIBS_$*)')
 else
 $(TILE_DIR)/dem_tile.lef: $(TILE_DIR)/6_final.odb flow/dem_tile/abstract.tcl
 	@$(call openroad_stage,flow/dem_tile/abstract.tcl,$<,$(TILE_SDC),)
 
-$(TILE_DIR)/dem_tile_%.lib: $(TILE_DIR)/6_final_%.spef flow/dem_tile/views.tcl flow/dem_tile/parasitics.tcl $(TILE_COMMON)
+$(TILE_DIR)/dem_tile_%.lib: $(TILE_DIR)/6_final_%.spef flow/dem_tile/views.tcl $(FLOW_COMMON)/timing_model.tcl flow/dem_tile/parasitics.tcl $(TILE_COMMON)
 	@$(call openroad_stage,flow/dem_tile/views.tcl,$(TILE_DIR)/6_final.odb,$(TILE_SDC),CORNER_LIBS='$(TILE_LIBS_$*)' STAGE_SPEF=$<)
 endif
 
