@@ -438,8 +438,12 @@ Hand-off views
      -
    * - Liberty
      - the final database with its extracted parasitics, one session for each corner
-       (SS, TT, FF), from the functional SDC with no driving cell on the clock ports
-     - paths that start and end inside the block; the SRAMs' corners beyond typical
+       (SS, TT, FF), from the functional SDC with no driving cell on the clock ports;
+       each setup and hold arc carries the SDC's 5% derates on the clock and data paths
+       inside the block (``write_timing_model`` leaves them out; the flow times every
+       arc's paths again with and without them and checks the latter against the view)
+     - paths that start and end inside the block; the SRAMs' corners beyond typical;
+       the clock pin's slew in the check arcs, which are scalars
    * - netlist
      - the final database, physical-only cells left out
      -

@@ -278,3 +278,22 @@ proc clock_source {net} {
     }
   }
 }
+
+# Hold repair, functional paths first
+# repair_timing -hold puts each delay cell at the driver nearest the endpoint that misses hold and gives it every
+# load of that driver whose own hold slack is short, so one cell can also delay loads that lead only to other
+# endpoints further on. A register's Q often drives both the next scan hop's SI and functional logic: at global
+# route of the first run after the tiles' views took their derates, hold7184 (HB4xp67, 184 ps at SS) went on
+# u_correlator.dump_value[24] for its scan hop and, through _16355_, for the weight memory's write data, and the
+# same load _16355_ leads the saturating write into all 24 bits of u_broadcast.weight_data: setup -68.9 ps at SS
+# on 36 endpoints, all through that one cell. So the scan inputs' checks are set aside while the functional
+# endpoints are repaired, each at its own driver, and the scan hops are repaired after them, when only the SI
+# loads still miss. The scan inputs' hold checks are set aside by a false path for the first repair alone
+# (set_disable_timing on the pins leaves their checks in place). The caller frees scan_en and the delay cells.
+proc repair_hold_functional_first {hold_margin} {
+  set scan_inputs [get_pins -hierarchical */SI]
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $hold_margin
+  unset_path_exceptions -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $hold_margin
+}

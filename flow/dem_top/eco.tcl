@@ -56,8 +56,28 @@ proc clock_pins_over {limit} {
   return $over
 }
 
+# Registers on port paths: the endpoints of the paths that the mode's constraints time from the inputs (clocks
+# aside, and scan_en, which case analysis holds), and every startpoint in the fan-in of the outputs. Their clock
+# arrival must stay within 5% of the period of the mean (sign-off's port skew), so the leaf split leaves them on
+# their driver.
+proc port_registers {} {
+  set insts {}
+  set pins [lmap path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {get_property $path endpoint}]
+  foreach pin [concat $pins [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    # A port has no instance
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set insts [[$iterm getInst] getName] 1
+    }
+  }
+  return $insts
+}
+
 proc repair_clock_leaves {limit max_span} {
   set_wire_rc -clock -resistance 4.0e-2 -capacitance 1.85e-1
+  set port_regs [port_registers]
+  puts [format "Registers on port paths: %d" [dict size $port_regs]]
   # The timer's pins by database pin, since names with escaped brackets do not match in get_pins
   set sta_pins {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -72,10 +92,15 @@ proc repair_clock_leaves {limit max_span} {
   }
   set count 0
   set loads_moved 0
+  set port_regs_kept 0
   foreach net $nets {
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[dict exists $port_regs [[$iterm getInst] getName]]} {
+        incr port_regs_kept
         continue
       }
       # A buffer of the tree on the leaf takes the extra stage too, so that its registers move with the others.
@@ -93,6 +118,9 @@ proc repair_clock_leaves {limit max_span} {
       }
       lappend loads [list $iterm $x $y]
     }
+    if {[llength $loads] == 0} {
+      continue
+    }
     set groups [clock_leaf_groups $loads [um $max_span]]
     puts [format "Clock leaf %s: %d loads in %d groups" [$net getName] [llength $loads] [llength $groups]]
     foreach group $groups {
@@ -106,7 +134,8 @@ proc repair_clock_leaves {limit max_span} {
       incr loads_moved [llength $group]
     }
   }
-  puts [format "Clock leaves: %d nets split, %d buffers for %d clock pins" [llength $nets] $count $loads_moved]
+  puts [format "Clock leaves: %d nets split, %d buffers for %d clock pins; %d port registers kept on their drivers" \
+    [llength $nets] $count $loads_moved $port_regs_kept]
   puts [format "Clock pins over %.0f ps at SS after the split, new wires estimated: %d" $limit \
     [llength [clock_pins_over $limit]]]
 }
@@ -127,14 +156,11 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 set_dont_use *_ASAP7_75t_SL
-# Hold into the tiles
-# Flat timing of the routed top with its tiles' own parasitics (run 34) read hold at the tiles' inputs up to
-# 6.7 ps worse at FF than this stage read through the tiles' views: u_broadcast.wb_data into u_tile7's weight
-# bank at -3.3 ps flat against +3.4 ps here. Paths captured in a tile are repaired to 7 ps more: the clock's 8 ps
-# hold uncertainty is raised to 15 ps at the tiles' clock pins for the repair, and set back after it.
-set_clock_uncertainty -hold 15 [get_pins u_tile*/clk]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-unset_clock_uncertainty -hold [get_pins u_tile*/clk]
+# Hold into the tiles is repaired through the tiles' views, whose check arcs carry the tiles' derates since
+# the views are written by write_derated_timing_model. Before that, flat timing of run 35 read hold into u_tile7
+# about 15 ps worse at FF than this stage read through the view, and a margin of 7 ps more at the tiles' clock
+# pins stood in for the missing derates.
+repair_hold_functional_first $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 eco_place_new_cells
 check_macros_fixed

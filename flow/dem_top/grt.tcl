@@ -47,7 +47,7 @@ repair_timing -setup
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold_functional_first $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
 # Legal placement and the nets that repair changed
