@@ -6,7 +6,9 @@ source $::env(FLOW_COMMON)/eco.tcl
 source [file join [file dirname [info script]] common.tcl]
 load_stage $::env(STAGE_IN)
 set_top_rc
-set reports [file rootname $::env(STAGE_OUT)]
+# The stage runs twice: the second pass repairs the first one's routed result over its own extraction
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set reports [file rootname $::env(STAGE_OUT)][expr {$eco_pass > 1 ? ".pass$eco_pass" : ""}]
 
 # Filler out, as in the tile's ECO
 remove_fillers
@@ -144,7 +146,9 @@ proc repair_clock_leaves {limit max_span} {
 # As at global route, scan_en is freed for the hold repair of the scan hops, the delay cells are freed and SLVT
 # is kept out.
 global_route -start_incremental
-repair_clock_leaves 60 30
+if {$eco_pass == 1} {
+  repair_clock_leaves 60 30
+}
 # The slew repair works to 15% under the limit, since the nets that it buffers are timed over estimated wires
 # until they are routed: of the nine nets buffered in run 28, three came back over the limit after the reroute.
 # It runs with scan_en free: repair_design leaves a net under case analysis alone, and the tree's top-level
@@ -171,9 +175,11 @@ puts "ECO: [llength $touched] nets to reroute"
 
 # A routed top that needs no repair passes unchanged
 if {[llength $touched] == 0} {
-  # The copy takes a new date, or make would find it older than its stamp and run the stage again.
-  file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
-  file mtime $::env(STAGE_OUT) [clock seconds]
+  if {$::env(STAGE_IN) ne $::env(STAGE_OUT)} {
+    # The copy takes a new date, or make would find it older than its stamp and run the stage again.
+    file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+    file mtime $::env(STAGE_OUT) [clock seconds]
+  }
   exit
 }
 
@@ -185,3 +191,27 @@ check_supply_pins
 set_thread_count 14
 # The reroute writes the stage's database
 eco_reroute $reports 14
+
+# Second pass
+# The first pass repairs over the detailed route's extraction, with the new clock leaves and every rerouted net
+# estimated. The clock leaf buffers' input wires came out slower than estimated: after run 38's first pass, hold
+# at FF missed by 22.7 ps at cal_active[4], whose new leaf buffer clock_leaf_138930 took 76.7 ps with its wire,
+# and by up to 6.2 ps on 15 other endpoints. So the routed result is extracted and the stage runs again on it in
+# sessions of their own, without the leaf split, repairing what is left over extracted wires alone.
+if {$eco_pass == 1} {
+  set spef_files [list $reports.pass2_slow.spef $reports.pass2_fast.spef]
+  set threads $::env(NUM_CORES)
+  exec env STAGE_IN=$::env(STAGE_OUT) SPEF_FILES=$spef_files openroad -no_init -no_splash -exit -threads $threads \
+    [file join [file dirname [info script]] rcx.tcl] >& $reports.pass2_rcx.log
+  set log $reports.pass2.log
+  puts "ECO: second pass over the routed result, log in $log"
+  exec env ECO_PASS=2 STAGE_IN=$::env(STAGE_OUT) SLOW_SPEF=[lindex $spef_files 0] FAST_SPEF=[lindex $spef_files 1] \
+    openroad -no_init -no_splash -exit -threads $threads [info script] >& $log
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(Routed top|worst slack|tns|\[INFO RSZ-00(3[2-9]|4[0-9]|9[0-9])\]|ECO)} $line]} {
+      puts "pass 2: $line"
+    }
+  }
+  close $channel
+}
