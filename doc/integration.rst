@@ -125,7 +125,7 @@ Inside the block one tree runs from ``clk`` to the tiles, whose clock pins are i
 middle of their north edges, to the SRAMs and to the top's registers. ``ring_clk`` has
 a small tree of its own. The chip needs the trees' insertion delay, because the port
 budgets below are counted from the mean clock arrival at the block's registers and not
-from the ``clk`` pin. On the routed block (run 34 of the run record, extracted):
+from the ``clk`` pin. On the routed block (run 39 of the run record, extracted):
 
 .. list-table::
    :header-rows: 1
@@ -136,17 +136,18 @@ from the ``clk`` pin. On the routed block (run 34 of the run record, extracted):
      - TT
      - FF
    * - ``clk``
-     - 712 ps
-     - 528 ps
-     - 424 ps
+     - 723 ps
+     - 541 ps
+     - 437 ps
    * - ``ring_clk``
-     - 468 ps
-     - 355 ps
-     - 292 ps
+     - 470 ps
+     - 357 ps
+     - 294 ps
 
-At SS the top's own registers on ``clk`` are clocked at 667 to 775 ps, the tiles' clock
-pins at 384 to 391 ps with 343 ps of insertion inside each tile, and the SRAMs at 709
-to 718 ps. The port registers lie within 48.1 ps of the mean at every corner.
+At SS the top's own registers on ``clk`` are clocked at 677 to 848 ps, the tiles' clock
+pins at 360 to 364 ps with 343 ps of insertion inside each tile, and the SRAMs at 727 to 733 ps.
+The port registers lie within 55.6 ps of the mean at SS (50.8 ps) but not at TT and FF,
+where ``obs_chan[0]`` arrives 56.6 and 61.1 ps after it (an open item).
 
 The ring reaches the core only through two-flop synchronizers. The block's constraints
 bound these crossings, and the scan hop from ``clk`` into the ring segment, to one core
@@ -388,12 +389,12 @@ copy in ``signoff/dem_top.bumps.toml``. Sign-off feeds the grid at those points 
 the top's configuration includes the file, and otherwise feeds the M9 pins over their
 whole length. The routed tile drops 0.33% on ``VDD`` and 0.34% on ``VSS`` in its own
 sign-off run, with 14.87 mW at TT on the ``workload`` run (run 25). The routed top drops
-0.95% on ``VDD`` and 1.09% on ``VSS`` (run 34); its floorplan leaves the rows on the
+0.94% on ``VDD`` and 1.05% on ``VSS`` (run 39); its floorplan leaves the rows on the
 tiles' edges out over the tiles, so that no rail lies there (run 28 had dropped 8.06% on
-such a rail). At TT on the bench's full load the block takes 128.1 mW in its standard
-cells and 138.3 mW with the SRAMs, whose share is an estimate (``make power-reports``,
-gate-level activity, extracted parasitics, run 34); idle it takes 4.5% and with two
-channels calibrating 31.2% of the standard cells' full load.
+such a rail). At TT on the bench's full load the block takes 128.2 mW in its standard
+cells and 138.4 mW with the SRAMs, whose share is an estimate (``make power-reports``,
+gate-level activity, extracted parasitics, run 39); idle it takes 4.6% and with two
+channels calibrating 31.3% of the standard cells' full load.
 
 What the chip provides
 ----------------------
@@ -443,7 +444,8 @@ Hand-off views
        inside the block (``write_timing_model`` leaves them out; the flow times every
        arc's paths again with and without them and checks the latter against the view)
      - paths that start and end inside the block; the SRAMs' corners beyond typical;
-       the clock pin's slew in the check arcs, which are scalars
+       the clock pin's slew in the check arcs, which are scalars; the min analysis of
+       the clock-to-output arcs, which come from the max one
    * - netlist
      - the final database, physical-only cells left out
      -
@@ -472,7 +474,13 @@ Known limitations
   both levels' netlists together, with one SPEF in which each net that crosses a tile's
   edge is joined from its two pieces, to cover the boundary.
 - The block is not signed off: the open items, each with its figure and cause, are in
-  the README and the run record: the top's clock slew at TT (61 clock pins over 60 ps in
-  run 34) and flat hold at FF into ``u_tile7`` (−3.3 ps). The top's views were last
-  written from run 29, not from run 34. Sign-off's well check cannot see the tiles' taps
-  at the top; ``make tile-wells`` checks them in the block's GDS instead.
+  the README and the run record: the top's clock slew at TT (148.8 ps at ``obs_chan[0]``,
+  6 of 3,823 clock pins over 60 ps) and its port skew at TT and FF (61.1 ps at FF), and
+  flat hold out of the tiles' ``cal_sel`` outputs (−5.8 ps at FF, −17.3 ps at SS), all
+  run 39. Sign-off's well check cannot see the tiles' taps at the top; ``make
+  tile-wells`` checks them in the block's GDS instead.
+- Each clock-to-output arc of a Liberty view is one table, from the timer's max analysis
+  of the block, and a level above times hold with it too: at the tile's ``cal_sel[3]``
+  the fast view gives 250.0 ps where the tile's min analysis gives 237.9 ps. Hold into a
+  register that a block's output feeds is read about 12 ps late at FF; flat timing
+  covers it.

@@ -71,4 +71,16 @@ violations.
 35  top ECO with clock leaf    GDS, whole sign-off  +37.3     0        +2.0 (FF)  n/a       0      93,709 (die)    top sign-off tree c
     split and tile hold        run (OPEN: clocks
     margin                     port skew, lvs)
+36  tile, clean build on a     GDS, whole sign-off  +84.7     0        +7.9 (FF)  0         0      8,190 (die)     derated views
+    new machine, derated       run: PASS
+    views
+37  top on the derated views   global route         −68.9     −1302.5  +9.1       0         n/a    93,709 (die)    derated views
+                               (stopped in
+                               detailed route)
+38  top, hold repair           GDS, whole sign-off  +10.8     0        −22.7 FF   0         0      93,709 (die)    derated views
+    functional first, ECO one  run (FAIL: slack;
+    pass                       open: clocks, lvs)
+39  top ECO in two passes      GDS, whole sign-off  +10.5     0        +0.6 (FF)  n/a       0      93,709 (die)    derated views
+                               run (OPEN: clocks,
+                               lvs)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================
