@@ -130,7 +130,8 @@ Closed:
   databases of run 39, where all pass but flat timing;
 - the three power reports on the final netlists with extracted parasitics (run 39);
 - `make views` writes both levels' hand-off views, last run on run 39's databases;
-- CI passed on a clean clone of commit 554d14a in 10.6 minutes (`.ci/run`).
+- CI passed on a clean clone of commit 554d14a in 10.6 minutes and of commit 37459a1 in
+  9.5 minutes (`.ci/run`); the commit after 37459a1 changes only this line.
 
 Open:
 
