@@ -5,7 +5,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 
 # The files of one level's folder: $(call level_views,LEVEL)
-level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner)_min.lib _$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 .PHONY: views top-views
@@ -68,11 +68,17 @@ $(TOP_DIR)/dem_top_%.sdc: $(TOP_DIR)/6_final_slow.spef constraints/dem_top_%.sdc
 
 # Abstract and timing views of the top, as the tile's: each corner's Liberty in a session that holds only that
 # corner's libraries, with the tile's view of the same corner
-top-views: $(TOP_DIR)/dem_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/dem_top_$(corner).lib)
+top-views: $(TOP_DIR)/dem_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/dem_top_$(corner).lib $(TOP_DIR)/dem_top_$(corner)_min.lib)
 
 $(TOP_DIR)/dem_top.lef: $(TOP_DIR)/6_final.odb flow/dem_tile/abstract.tcl
 	@$(call top_stage,flow/dem_tile/abstract.tcl,$<)
 
-$(TOP_DIR)/dem_top_%.lib: $(TOP_DIR)/6_final_%.spef $(TILE_DIR)/dem_tile_%.lib scripts/timing_view.tcl $(FLOW_COMMON)/timing_model.tcl \
-		flow/dem_tile/parasitics.tcl $(TOP_SDC) $(TOP_COMMON)
-	@$(call top_stage,scripts/timing_view.tcl,$(TOP_DIR)/6_final.odb,CORNER_LIBS='$(TOP_LIBS_$*)' STAGE_SPEF=$<)
+$(TOP_DIR)/dem_top_%.lib: $(TOP_DIR)/6_final_%.spef $(TILE_DIR)/dem_tile_%.lib $(TILE_DIR)/dem_tile_%_min.lib scripts/timing_view.tcl \
+		$(FLOW_COMMON)/timing_model.tcl flow/dem_tile/parasitics.tcl $(TOP_SDC) $(TOP_COMMON)
+	@$(call top_stage,scripts/timing_view.tcl,$(TOP_DIR)/6_final.odb,CORNER_LIBS='$(TOP_LIBS_$*)' STAGE_SPEF=$< \
+		TILE_MIN_VIEWS='- $(TILE_DIR)/dem_tile_$*_min.lib')
+
+# The same session writes each corner's min view
+TOP_MIN_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/dem_top_$(corner)_min.lib)
+$(TOP_MIN_LIBS): $(TOP_DIR)/dem_top_%_min.lib: $(TOP_DIR)/dem_top_%.lib
+	@test -f $@ -a ! $@ -ot $< || { echo "$@ was not written with $<"; exit 1; }

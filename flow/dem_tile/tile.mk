@@ -54,7 +54,7 @@ tile-spef: $(TILE_SPEF)
 tile-gds: $(TILE_DIR)/6_final.gds
 tile-final-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(TILE_DIR)/6_final_$(mode)_$(corner).rpt))
 tile-images: $(TILE_DIR)/6_dplace.layout.png
-tile-views: $(TILE_DIR)/dem_tile.lef $(foreach corner,slow typical fast,$(TILE_DIR)/dem_tile_$(corner).lib)
+tile-views: $(TILE_DIR)/dem_tile.lef $(foreach corner,slow typical fast,$(TILE_DIR)/dem_tile_$(corner).lib $(TILE_DIR)/dem_tile_$(corner)_min.lib)
 
 # Synthesis
 # ORFS follows timestamps and misses changes to our own scripts, so synthesis starts clean whenever the stamp moves.
@@ -233,6 +233,11 @@ $(TILE_DIR)/dem_tile.lef: $(TILE_DIR)/6_final.odb flow/dem_tile/abstract.tcl
 $(TILE_DIR)/dem_tile_%.lib: $(TILE_DIR)/6_final_%.spef flow/dem_tile/views.tcl $(FLOW_COMMON)/timing_model.tcl flow/dem_tile/parasitics.tcl $(TILE_COMMON)
 	@$(call openroad_stage,flow/dem_tile/views.tcl,$(TILE_DIR)/6_final.odb,$(TILE_SDC),CORNER_LIBS='$(TILE_LIBS_$*)' STAGE_SPEF=$<)
 endif
+
+# The same session writes each corner's min view (flow/dem_tile/views.tcl)
+TILE_MIN_LIBS := $(foreach corner,slow typical fast,$(TILE_DIR)/dem_tile_$(corner)_min.lib)
+$(TILE_MIN_LIBS): $(TILE_DIR)/dem_tile_%_min.lib: $(TILE_DIR)/dem_tile_%.lib
+	@test -f $@ -a ! $@ -ot $< || { echo "$@ was not written with $<"; exit 1; }
 
 # Floorplan and scan targets of the placed tile
 tile-check: $(TILE_DIR)/6_dplace.odb

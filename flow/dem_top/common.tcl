@@ -20,6 +20,29 @@ proc snap_down {value grid} {
   return [expr {$grid * int(floor(double($value) / $grid))}]
 }
 
+# Min views of the tiles
+# A tile's view of a corner gives its clock-to-output arcs from the max analysis, and its _min view those of the
+# min analysis (flow/common/timing_model.tcl); the top reads the second as the corner's min library, so that hold
+# from the tiles' outputs is timed with the tile's earliest arrivals. TILE_MIN_VIEWS names them in pairs of corner
+# and file, the corner "-" in a session of one corner. The timer takes a min library's cells only when it is read
+# ahead of the design (read after it, the arcs stayed those of the max view), so it is read inside read_db.
+if {[info exists ::env(TILE_MIN_VIEWS)]} {
+  rename read_db read_db_without_min_views
+  proc read_db {args} {
+    foreach {corner file} $::env(TILE_MIN_VIEWS) {
+      if {$corner eq "-"} {
+        read_liberty -min $file
+      } else {
+        read_liberty -corner $corner -min $file
+      }
+    }
+    read_db_without_min_views {*}$args
+    if {[llength [get_libs -quiet *_min]] != [llength $::env(TILE_MIN_VIEWS)] / 2} {
+      error "min views: [llength [get_libs -quiet *_min]] libraries read for TILE_MIN_VIEWS $::env(TILE_MIN_VIEWS)"
+    }
+  }
+}
+
 # Instances of one master, sorted by name
 proc find_insts_of {master_name} {
   set found {}
@@ -290,10 +313,18 @@ proc clock_source {net} {
 # endpoints are repaired, each at its own driver, and the scan hops are repaired after them, when only the SI
 # loads still miss. The scan inputs' hold checks are set aside by a false path for the first repair alone
 # (set_disable_timing on the pins leaves their checks in place). The caller frees scan_en and the delay cells.
+# A delay cell is chosen for the hold that it must add at FF, and costs two to three times that at SS, while
+# repair_timing keeps it off a load only when the load's setup slack falls short of the hold to add plus the setup
+# margin, which is zero unless given. At global route of run 40, the functional repair put hold7795 (HB4xp67,
+# 137.8 ps at SS) on u_correlator.dump_value[35]'s loads toward the weight memory's write data, ahead of the tree
+# stage's hold5905, in the same place as hold7184 above, and setup read -136.3 ps at SS into
+# u_broadcast.weight_data (+0.35 ps before the hold repair). So the hold repair keeps 100 ps of setup slack on
+# every load that it delays, the difference between an HB4xp67's delay at SS and at FF.
+set ::hold_repair_setup_margin 100
 proc repair_hold_functional_first {hold_margin} {
   set scan_inputs [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::hold_repair_setup_margin
   unset_path_exceptions -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::hold_repair_setup_margin
 }

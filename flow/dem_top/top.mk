@@ -33,6 +33,11 @@ TOP_LIBS_fast := $(call corner_libs,FF) $(TOP_SRAM_LIBS) $(TILE_LIB_fast)
 TILE_VIEW_slow := $(TILE_LIB)
 TILE_VIEW_typical := $(TILE_LIB_typical)
 TILE_VIEW_fast := $(TILE_LIB_fast)
+# The tiles' min views, read by the stages that repair or report hold (flow/dem_top/common.tcl)
+TILE_MIN_slow ?= $(BUILD)/dem_tile/dem_tile_slow_min.lib
+TILE_MIN_typical ?= $(BUILD)/dem_tile/dem_tile_typical_min.lib
+TILE_MIN_fast ?= $(BUILD)/dem_tile/dem_tile_fast_min.lib
+TOP_MIN_VIEWS := slow $(TILE_MIN_slow) fast $(TILE_MIN_fast)
 
 # Settings by stage: clock tree, repair and global route
 # The hold margin is a few picoseconds after the tree. At global route it covers the move to extracted
@@ -138,31 +143,34 @@ $(TOP_DIR)/6_dplace_timing.rpt: $(TOP_DIR)/6_dplace.odb flow/dem_top/timing.tcl 
 
 # Clock trees and timing repair at the slow and fast corners
 $(TOP_DIR)/7_cts.inputs: $(TOP_DIR)/6_dplace.odb FORCE
-	@$(call content_stamp,$(TOP_DIR)/6_dplace.odb $(TOP_SDC) $(TILE_LIB_fast) flow/dem_top/cts.tcl flow/dem_top/clock.tcl $(TOP_COMMON),$(TOP_CTS_SETTINGS) $(TOP_LIBS_fast))
+	@$(call content_stamp,$(TOP_DIR)/6_dplace.odb $(TOP_SDC) $(TILE_LIB_fast) $(TILE_MIN_slow) $(TILE_MIN_fast) flow/dem_top/cts.tcl flow/dem_top/clock.tcl $(TOP_COMMON),$(TOP_CTS_SETTINGS) $(TOP_LIBS_fast))
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_cts.inputs
-	@$(call top_stage,flow/dem_top/cts.tcl,$(TOP_DIR)/6_dplace.odb,$(TOP_CTS_SETTINGS) FAST_LIBS='$(TOP_LIBS_fast)' TILE_FAST_LIB=$(TILE_LIB_fast) TILE_LIB=$(TILE_LIB))
+	@$(call top_stage,flow/dem_top/cts.tcl,$(TOP_DIR)/6_dplace.odb,$(TOP_CTS_SETTINGS) FAST_LIBS='$(TOP_LIBS_fast)' TILE_FAST_LIB=$(TILE_LIB_fast) TILE_LIB=$(TILE_LIB) \
+		TILE_MIN_VIEWS='$(TOP_MIN_VIEWS)')
 
 # Post-tree timing by mode and corner, one session each
-top_timing = $(call top_stage,flow/dem_top/timing.tcl,$(1),CLOCK_TREE=built CORNER_LIBS='$(TOP_LIBS_$(3))' TILE_VIEW=$(TILE_VIEW_$(3)) STAGE_SDC=$(2) $(4))
+top_timing = $(call top_stage,flow/dem_top/timing.tcl,$(1),CLOCK_TREE=built CORNER_LIBS='$(TOP_LIBS_$(3))' TILE_VIEW=$(TILE_VIEW_$(3)) \
+	TILE_MIN_VIEWS='- $(TILE_MIN_$(3))' STAGE_SDC=$(2) $(4))
 
-$(TOP_DIR)/7_cts_func_%.rpt: $(TOP_DIR)/7_cts.odb flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_DIR)/7_cts_func_%.rpt: $(TOP_DIR)/7_cts.odb $(TILE_DIR)/dem_tile_%_min.lib flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
 	@$(call top_timing,$<,$(TOP_SDC),$*)
 
-$(TOP_DIR)/7_cts_shift_%.rpt: $(TOP_DIR)/7_cts.odb flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)
+$(TOP_DIR)/7_cts_shift_%.rpt: $(TOP_DIR)/7_cts.odb $(TILE_DIR)/dem_tile_%_min.lib flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)
 	@$(call top_timing,$<,$(TOP_SHIFT_SDC),$*)
 
 # Global route and repair
 $(TOP_DIR)/8_grt.inputs: $(TOP_DIR)/7_cts.odb FORCE
-	@$(call content_stamp,$(TOP_DIR)/7_cts.odb $(TOP_SDC) flow/dem_top/grt.tcl $(TOP_COMMON),$(TOP_ROUTE_SETTINGS) $(TOP_LIBS_fast))
+	@$(call content_stamp,$(TOP_DIR)/7_cts.odb $(TOP_SDC) $(TILE_MIN_slow) $(TILE_MIN_fast) flow/dem_top/grt.tcl $(TOP_COMMON),$(TOP_ROUTE_SETTINGS) $(TOP_LIBS_fast))
 
 $(TOP_DIR)/8_grt.odb: $(TOP_DIR)/8_grt.inputs
-	@$(call top_stage,flow/dem_top/grt.tcl,$(TOP_DIR)/7_cts.odb,$(TOP_ROUTE_SETTINGS) FAST_LIBS='$(TOP_LIBS_fast)')
+	@$(call top_stage,flow/dem_top/grt.tcl,$(TOP_DIR)/7_cts.odb,$(TOP_ROUTE_SETTINGS) FAST_LIBS='$(TOP_LIBS_fast)' \
+		TILE_MIN_VIEWS='$(TOP_MIN_VIEWS)')
 
-$(TOP_DIR)/8_grt_func_%.rpt: $(TOP_DIR)/8_grt.odb flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_DIR)/8_grt_func_%.rpt: $(TOP_DIR)/8_grt.odb $(TILE_DIR)/dem_tile_%_min.lib flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
 	@$(call top_timing,$<,$(TOP_SDC),$*)
 
-$(TOP_DIR)/8_grt_shift_%.rpt: $(TOP_DIR)/8_grt.odb flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)
+$(TOP_DIR)/8_grt_shift_%.rpt: $(TOP_DIR)/8_grt.odb $(TILE_DIR)/dem_tile_%_min.lib flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)
 	@$(call top_timing,$<,$(TOP_SHIFT_SDC),$*)
 
 # Filler, decap and detailed route
@@ -182,11 +190,11 @@ $(TOP_DRT_SPEF) &: $(TOP_DIR)/9_drt.odb flow/dem_top/rcx.tcl
 
 # The stamp leaves the parasitics out, since they follow the routed database and carry the date of extraction
 $(TOP_DIR)/10_eco.inputs: $(TOP_DIR)/9_drt.odb $(TOP_DRT_SPEF) FORCE
-	@$(call content_stamp,$(TOP_DIR)/9_drt.odb $(TOP_SDC) flow/dem_top/eco.tcl $(FLOW_COMMON)/eco.tcl $(TOP_COMMON),$(TOP_ECO_SETTINGS) $(TOP_LIBS_fast))
+	@$(call content_stamp,$(TOP_DIR)/9_drt.odb $(TOP_SDC) $(TILE_MIN_slow) $(TILE_MIN_fast) flow/dem_top/eco.tcl $(FLOW_COMMON)/eco.tcl $(TOP_COMMON),$(TOP_ECO_SETTINGS) $(TOP_LIBS_fast))
 
 $(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_eco.inputs
 	@$(call top_stage,flow/dem_top/eco.tcl,$(TOP_DIR)/9_drt.odb,$(TOP_ECO_SETTINGS) FAST_LIBS='$(TOP_LIBS_fast)' \
-		SLOW_SPEF=$(TOP_DIR)/9_drt_slow.spef FAST_SPEF=$(TOP_DIR)/9_drt_fast.spef)
+		TILE_MIN_VIEWS='$(TOP_MIN_VIEWS)' SLOW_SPEF=$(TOP_DIR)/9_drt_slow.spef FAST_SPEF=$(TOP_DIR)/9_drt_fast.spef)
 
 # Final database, DEF and netlist
 $(TOP_DIR)/6_final.inputs: $(TOP_DIR)/10_eco.odb FORCE
@@ -202,10 +210,10 @@ $(TOP_SPEF) &: $(TOP_DIR)/6_final.odb flow/dem_top/rcx.tcl
 	@$(call top_stage,flow/dem_top/rcx.tcl,$<,SPEF_FILES='$(TOP_SPEF)')
 
 # Final timing by mode and corner over the extracted parasitics
-$(TOP_DIR)/6_final_func_%.rpt: $(TOP_DIR)/6_final_%.spef flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_DIR)/6_final_func_%.rpt: $(TOP_DIR)/6_final_%.spef $(TILE_DIR)/dem_tile_%_min.lib flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
 	@$(call top_timing,$(TOP_DIR)/6_final.odb,$(TOP_SDC),$*,STAGE_SPEF=$<)
 
-$(TOP_DIR)/6_final_shift_%.rpt: $(TOP_DIR)/6_final_%.spef flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)
+$(TOP_DIR)/6_final_shift_%.rpt: $(TOP_DIR)/6_final_%.spef $(TILE_DIR)/dem_tile_%_min.lib flow/dem_top/timing.tcl flow/dem_top/clock.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)
 	@$(call top_timing,$(TOP_DIR)/6_final.odb,$(TOP_SHIFT_SDC),$*,STAGE_SPEF=$<)
 
 # GDS
