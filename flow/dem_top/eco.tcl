@@ -76,6 +76,74 @@ proc port_registers {} {
   return $insts
 }
 
+# Port registers far from their leaf's driver
+# The split leaves port registers on the leaf's driver, but one of them can sit far from it: in run 39,
+# obs_chan[0]'s register sat 75 um west of its driver clkbuf_3_5_0_clk_regs, beyond the group buffers, on a leaf
+# that the router took on M2 and M3, and read 148.8 ps of clock slew at TT and 56.6 ps of port skew. So port
+# registers more than max_span um from a buffer that drives a split leaf are grouped as the other loads are, and
+# each group gets a copy of that buffer at its centre, fed from the buffer's own input: the same cell, at the
+# same stage of the tree. A clock gate driving the leaf is not copied, since its copy would need its enable.
+set ::port_regs_on_copies 0
+proc copy_leaf_driver {net kept max_span} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength $kept] == 0} {
+    return 0
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    return 0
+  }
+  set input [$driver_inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    error "clock leaf [$net getName]: its driver [$driver_inst getName] has no input net"
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set far [lmap load $kept {
+    expr {abs([lindex $load 1] - $x0) + abs([lindex $load 2] - $y0) > [um $max_span] ? $load : [continue]}
+  }]
+  if {[llength $far] == 0} {
+    return 0
+  }
+  set copies 0
+  foreach group [clock_leaf_groups $far [um $max_span]] {
+    incr copies
+    set name clock_port_copy_[incr ::clock_port_copies]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    # The driver's own Liberty cell: the same cell of another corner's library has no arcs at this one
+    make_instance $name [get_property [get_cells -quiet [$driver_inst getName]] liberty_cell]
+    # The timer's make_net left no net in the database, so the net is made there; the connections go through the
+    # timer, so that it and the parasitics follow them
+    set new_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    connect_pin [get_nets [[$input getNet] getName]] $name/A
+    connect_pin [get_nets ${name}_net] $name/Y
+    foreach load $group {
+      set iterm [lindex $load 0]
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      disconnect_pin [get_nets [$net getName]] $pin_name
+      connect_pin [get_nets ${name}_net] $pin_name
+      incr ::port_regs_on_copies
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst findITerm A] getNet] ne [$input getNet] || [[$inst findITerm Y] getNet] ne $new_net
+        || [llength [$new_net getITerms]] != [llength $group] + 1} {
+      error "clock leaf [$net getName]: $name is not connected as planned"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "Clock leaf %s: %d port registers on %s, a copy of %s at (%.1f, %.1f)" [$net getName] \
+      [llength $group] $name [$driver_inst getName] [dbu $x] [dbu $y]]
+  }
+  return $copies
+}
+set ::clock_port_copies 0
+
 proc repair_clock_leaves {limit max_span} {
   set_wire_rc -clock -resistance 4.0e-2 -capacitance 1.85e-1
   set port_regs [port_registers]
@@ -95,14 +163,19 @@ proc repair_clock_leaves {limit max_span} {
   set count 0
   set loads_moved 0
   set port_regs_kept 0
+  set port_regs_moved 0
+  set copies 0
   foreach net $nets {
     set loads {}
+    set kept {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       if {[dict exists $port_regs [[$iterm getInst] getName]]} {
         incr port_regs_kept
+        lassign [$iterm getAvgXY] found x y
+        lappend kept [list $iterm $x $y]
         continue
       }
       # A buffer of the tree on the leaf takes the extra stage too, so that its registers move with the others.
@@ -123,6 +196,7 @@ proc repair_clock_leaves {limit max_span} {
     if {[llength $loads] == 0} {
       continue
     }
+    incr copies [copy_leaf_driver $net $kept $max_span]
     set groups [clock_leaf_groups $loads [um $max_span]]
     puts [format "Clock leaf %s: %d loads in %d groups" [$net getName] [llength $loads] [llength $groups]]
     foreach group $groups {
@@ -136,8 +210,8 @@ proc repair_clock_leaves {limit max_span} {
       incr loads_moved [llength $group]
     }
   }
-  puts [format "Clock leaves: %d nets split, %d buffers for %d clock pins; %d port registers kept on their drivers" \
-    [llength $nets] $count $loads_moved $port_regs_kept]
+  puts [format "Clock leaves: %d nets split, %d buffers for %d clock pins; %d port registers kept on their drivers, %d of them on %d copies" \
+    [llength $nets] $count $loads_moved $port_regs_kept $::port_regs_on_copies $copies]
   puts [format "Clock pins over %.0f ps at SS after the split, new wires estimated: %d" $limit \
     [llength [clock_pins_over $limit]]]
 }
