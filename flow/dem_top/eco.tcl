@@ -81,9 +81,53 @@ proc port_registers {} {
 # obs_chan[0]'s register sat 75 um west of its driver clkbuf_3_5_0_clk_regs, beyond the group buffers, on a leaf
 # that the router took on M2 and M3, and read 148.8 ps of clock slew at TT and 56.6 ps of port skew. So port
 # registers more than max_span um from a buffer that drives a split leaf are grouped as the other loads are, and
-# each group gets a copy of that buffer at its centre, fed from the buffer's own input: the same cell, at the
-# same stage of the tree. A clock gate driving the leaf is not copied, since its copy would need its enable.
+# each group gets a copy of that buffer at its centre. Fed from the buffer's own input, the copy of run 41 took
+# obs_chan[0]'s register to 56.5 ps of port skew at TT and 59.4 ps at FF: that net's buffer,
+# clkbuf_1_1_2_clk_regs, stood 103 um east of the register, at the end of a chain of three buffers that ran east
+# from 313 um, and the routed wire to the copy took 63.2 ps at FF with 189 ps of slew. The estimate of the new
+# wires leaves out the new branch of a net that keeps its extracted parasitics, so it read that register 15 ps
+# early at FF. Fed from the chain's first buffer, three stages up, with four copies in a chain to keep the
+# number of stages, a trial read it 49.4 ps early at FF and 83.9 ps at SS, since lightly loaded copies are
+# faster than the tree's buffers (about 12 ps a stage at FF and 18 ps at SS). So the copy is fed from the net one
+# stage above the driver's input, with a chain of two copies at the group: one stage lighter than the tree
+# (about 12 ps early at FF, 18 ps at SS), on a wire of 73 um instead of 103 for that register. A clock gate
+# driving the leaf is not copied, since its copy would need its enable, and above a clock gate or a port the
+# copy is fed from the driver's input. clock.tcl gives the arrivals that the stage prints; it is part of the
+# tree stage's inputs, so a change to it runs this stage again too.
+source [file join [file dirname [info script]] clock.tcl]
 set ::port_regs_on_copies 0
+
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The nets that may feed a copy of driver_inst: its input net, then up the chain of buffers that drives it
+proc copy_feed_nets {driver_inst} {
+  set feeds [list [[$driver_inst findITerm A] getNet]]
+  while {[llength $feeds] < 6} {
+    set feed_driver [output_iterm [lindex $feeds end]]
+    if {$feed_driver eq "" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend feeds [[[$feed_driver getInst] findITerm A] getNet]
+  }
+  return $feeds
+}
+
+# A clock pin's distance from the mean clock arrival on clk, the worse of SS and FF (ps)
+proc clock_offset {pin} {
+  set worst 0.0
+  foreach scene {slow fast} {
+    set worst [expr {max($worst, abs([clock_arrival $pin $scene] - [dict get $::clock_means $scene]))}]
+  }
+  return $worst
+}
+
 proc copy_leaf_driver {net kept max_span} {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -116,29 +160,44 @@ proc copy_leaf_driver {net kept max_span} {
     set name clock_port_copy_[incr ::clock_port_copies]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    # The driver's own Liberty cell: the same cell of another corner's library has no arcs at this one
-    make_instance $name [get_property [get_cells -quiet [$driver_inst getName]] liberty_cell]
-    # The timer's make_net left no net in the database, so the net is made there; the connections go through the
-    # timer, so that it and the parasitics follow them
-    set new_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-    connect_pin [get_nets [[$input getNet] getName]] $name/A
-    connect_pin [get_nets ${name}_net] $name/Y
+    # The feed: the net one stage above the driver's input, where a buffer drives that input
+    set feeds [copy_feed_nets $driver_inst]
+    set skipped [expr {[llength $feeds] > 1 && [output_iterm [lindex $feeds 1]] ne "" ? 1 : 0}]
+    set feed [lindex $feeds $skipped]
+    # A chain of copies of the driver, one for each stage from the feed, the last driving the registers. The
+    # driver's own Liberty cell: the same cell of another corner's library has no arcs at this one.
+    set cell [get_property [get_cells -quiet [$driver_inst getName]] liberty_cell]
+    set input_net $feed
+    for {set stage 0} {$stage <= $skipped} {incr stage} {
+      set stage_name ${name}_$stage
+      make_instance $stage_name $cell
+      # The timer's make_net left no net in the database, so the nets are made there; the connections go
+      # through the timer, so that it and the parasitics follow them
+      set output_net [odb::dbNet_create [ord::get_db_block] ${stage_name}_net]
+      connect_pin [get_nets [$input_net getName]] $stage_name/A
+      connect_pin [get_nets ${stage_name}_net] $stage_name/Y
+      set inst [[ord::get_db_block] findInst $stage_name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {[[$inst findITerm A] getNet] ne $input_net || [[$inst findITerm Y] getNet] ne $output_net} {
+        error "clock leaf [$net getName]: $stage_name is not connected as planned"
+      }
+      set input_net $output_net
+    }
     foreach load $group {
       set iterm [lindex $load 0]
       set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       disconnect_pin [get_nets [$net getName]] $pin_name
-      connect_pin [get_nets ${name}_net] $pin_name
+      connect_pin [get_nets [$output_net getName]] $pin_name
       incr ::port_regs_on_copies
     }
-    set inst [[ord::get_db_block] findInst $name]
-    if {[[$inst findITerm A] getNet] ne [$input getNet] || [[$inst findITerm Y] getNet] ne $new_net
-        || [llength [$new_net getITerms]] != [llength $group] + 1} {
-      error "clock leaf [$net getName]: $name is not connected as planned"
+    if {[llength [$output_net getITerms]] != [llength $group] + 1} {
+      error "clock leaf [$net getName]: the registers of $name are not on its last copy"
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts [format "Clock leaf %s: %d port registers on %s, a copy of %s at (%.1f, %.1f)" [$net getName] \
-      [llength $group] $name [$driver_inst getName] [dbu $x] [dbu $y]]
+    set offset [clock_offset [dict get $::sta_clock_pins [lindex [lindex $group 0] 0]]]
+    puts [format "Clock leaf %s: %d port registers on %s, %d copies of %s at (%.1f, %.1f) fed from %s, %.1f ps from the mean over estimated new wires" \
+      [$net getName] [llength $group] $name [expr {$skipped + 1}] [$driver_inst getName] [dbu $x] [dbu $y] \
+      [$feed getName] $offset]
   }
   return $copies
 }
@@ -153,6 +212,14 @@ proc repair_clock_leaves {limit max_span} {
   foreach pin [get_pins -hierarchical */CLK] {
     dict set sta_pins [sta::sta_to_db_pin $pin] $pin
   }
+  set ::sta_clock_pins $sta_pins
+  # Mean clock arrival of the registers on clk, at SS and FF, before the split
+  set register_pins [lmap pin [all_registers -clock_pins -clock clk] {
+    expr {[string match */CLK [get_full_name $pin]] ? $pin : [continue]}
+  }]
+  set ::clock_means [dict create slow [mean_arrival $register_pins slow] fast [mean_arrival $register_pins fast]]
+  puts [format "Mean clock arrival of %d registers on clk: %.1f ps at SS, %.1f ps at FF" [llength $register_pins] \
+    [dict get $::clock_means slow] [dict get $::clock_means fast]]
   set nets {}
   foreach pin [clock_pins_over $limit] {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -210,7 +277,7 @@ proc repair_clock_leaves {limit max_span} {
       incr loads_moved [llength $group]
     }
   }
-  puts [format "Clock leaves: %d nets split, %d buffers for %d clock pins; %d port registers kept on their drivers, %d of them on %d copies" \
+  puts [format "Clock leaves: %d nets split, %d buffers for %d clock pins; %d port registers kept on their drivers, %d of them on %d chains of copies" \
     [llength $nets] $count $loads_moved $port_regs_kept $::port_regs_on_copies $copies]
   puts [format "Clock pins over %.0f ps at SS after the split, new wires estimated: %d" $limit \
     [llength [clock_pins_over $limit]]]
@@ -239,6 +306,15 @@ set_dont_use *_ASAP7_75t_SL
 # about 15 ps worse at FF than this stage read through the view, and a margin of 7 ps more at the tiles' clock
 # pins stood in for the missing derates.
 repair_hold_functional_first $::env(HOLD_MARGIN)
+# Hold that the setup margin leaves
+# The hold repair keeps 100 ps of setup slack (flow/dem_top/common.tcl), which left eight of the observation
+# inputs' edge_err registers 1.0 to 5.8 ps short at FF in run 41, with over 100 ps of setup slack at SS. A last
+# repair takes only the two smallest delay cells, of which an HB2xp67 takes 36 to 63 ps at SS up to 2.9 fF with
+# a 5 ps input slew (18 to 30 ps at FF), and keeps 60 ps of setup slack.
+set large_delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_R}]
+set_dont_use $large_delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 60
+unset_dont_use $large_delay_cells
 set_case_analysis 0 [get_ports scan_en]
 eco_place_new_cells
 check_macros_fixed
