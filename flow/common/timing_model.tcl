@@ -153,7 +153,12 @@ proc write_derated_timing_model {library_name cell_name file_name} {
 # Net capacitance of an output, as the timer loads its driver (wire, pins and the SDC's set_load), in the
 # library's unit
 proc output_load {port} {
-  sta::with_output_to_variable report [list report_net -digits 6 [get_full_name $port]]
+  # The port's net, whose name need not be the port's
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "timing view: the output [get_full_name $port] has no net"
+  }
+  sta::with_output_to_variable report [list report_net -digits 6 [[$bterm getNet] getName]]
   if {![regexp {Total capacitance:\s+([-0-9.e]+)} $report -> load]} {
     error "timing view: no total capacitance for the output [get_full_name $port]"
   }
