@@ -125,7 +125,7 @@ Inside the block one tree runs from ``clk`` to the tiles, whose clock pins are i
 middle of their north edges, to the SRAMs and to the top's registers. ``ring_clk`` has
 a small tree of its own. The chip needs the trees' insertion delay, because the port
 budgets below are counted from the mean clock arrival at the block's registers and not
-from the ``clk`` pin. On the routed block (run 39 of the run record, extracted):
+from the ``clk`` pin. On the routed block (run 42 of the run record, extracted):
 
 .. list-table::
    :header-rows: 1
@@ -136,18 +136,18 @@ from the ``clk`` pin. On the routed block (run 39 of the run record, extracted):
      - TT
      - FF
    * - ``clk``
-     - 723 ps
-     - 541 ps
-     - 437 ps
+     - 721 ps
+     - 535 ps
+     - 430 ps
    * - ``ring_clk``
-     - 470 ps
-     - 357 ps
-     - 294 ps
+     - 458 ps
+     - 346 ps
+     - 284 ps
 
-At SS the top's own registers on ``clk`` are clocked at 677 to 848 ps, the tiles' clock
-pins at 360 to 364 ps with 343 ps of insertion inside each tile, and the SRAMs at 727 to 733 ps.
-The port registers lie within 55.6 ps of the mean at SS (50.8 ps) but not at TT and FF,
-where ``obs_chan[0]`` arrives 56.6 and 61.1 ps after it (an open item).
+At SS the top's own registers on ``clk`` are clocked at 672 to 818 ps, the tiles' clock
+pins at 379 to 391 ps with 343 ps of insertion inside each tile, and the SRAMs at 728 to 735 ps.
+The port registers lie within 55.6 ps of the mean at every corner (49.9 ps at SS, 46.6 ps at
+TT and 45.5 ps at FF, at ``obs_chan[1]``).
 
 The ring reaches the core only through two-flop synchronizers. The block's constraints
 bound these crossings, and the scan hop from ``clk`` into the ring segment, to one core
@@ -389,11 +389,11 @@ copy in ``signoff/dem_top.bumps.toml``. Sign-off feeds the grid at those points 
 the top's configuration includes the file, and otherwise feeds the M9 pins over their
 whole length. The routed tile drops 0.33% on ``VDD`` and 0.34% on ``VSS`` in its own
 sign-off run, with 14.87 mW at TT on the ``workload`` run (run 25). The routed top drops
-0.94% on ``VDD`` and 1.05% on ``VSS`` (run 39); its floorplan leaves the rows on the
+0.95% on ``VDD`` and 1.09% on ``VSS`` (run 42); its floorplan leaves the rows on the
 tiles' edges out over the tiles, so that no rail lies there (run 28 had dropped 8.06% on
 such a rail). At TT on the bench's full load the block takes 128.2 mW in its standard
 cells and 138.4 mW with the SRAMs, whose share is an estimate (``make power-reports``,
-gate-level activity, extracted parasitics, run 39); idle it takes 4.6% and with two
+gate-level activity, extracted parasitics, run 42); idle it takes 4.5% and with two
 channels calibrating 31.3% of the standard cells' full load.
 
 What the chip provides
@@ -442,10 +442,14 @@ Hand-off views
        (SS, TT, FF), from the functional SDC with no driving cell on the clock ports;
        each setup and hold arc carries the SDC's 5% derates on the clock and data paths
        inside the block (``write_timing_model`` leaves them out; the flow times every
-       arc's paths again with and without them and checks the latter against the view)
+       arc's paths again with and without them and checks the latter against the view);
+       each clock-to-output arc gives the block's own max arrival at the SDC's output
+       load, and a second file of each corner, ``_min``, the min arrival, to be read as
+       that corner's min library (``read_liberty -min``, ahead of the design)
      - paths that start and end inside the block; the SRAMs' corners beyond typical;
-       the clock pin's slew in the check arcs, which are scalars; the min analysis of
-       the clock-to-output arcs, which come from the max one
+       the clock pin's slew in the check arcs, which are scalars, and in the
+       clock-to-output arcs, which are taken with an ideal clock edge at the port; the
+       min analysis of the output transitions, which come from the max one
    * - netlist
      - the final database, physical-only cells left out
      -
@@ -473,14 +477,13 @@ Known limitations
   inside the tiles are not in the top's slack. Flat timing (``make flat-timing``) reads
   both levels' netlists together, with one SPEF in which each net that crosses a tile's
   edge is joined from its two pieces, to cover the boundary.
-- The block is not signed off: the open items, each with its figure and cause, are in
-  the README and the run record: the top's clock slew at TT (148.8 ps at ``obs_chan[0]``,
-  6 of 3,823 clock pins over 60 ps) and its port skew at TT and FF (61.1 ps at FF), and
-  flat hold out of the tiles' ``cal_sel`` outputs (−5.8 ps at FF, −17.3 ps at SS), all
-  run 39. Sign-off's well check cannot see the tiles' taps at the top; ``make
-  tile-wells`` checks them in the block's GDS instead.
-- Each clock-to-output arc of a Liberty view is one table, from the timer's max analysis
-  of the block, and a level above times hold with it too: at the tile's ``cal_sel[3]``
-  the fast view gives 250.0 ps where the tile's min analysis gives 237.9 ps. Hold into a
-  register that a block's output feeds is read about 12 ps late at FF; flat timing
-  covers it.
+- The block is not signed off: the top's last whole sign-off run (run 42) reads
+  ``SIGNOFF OPEN`` with one open item, sign-off's well check, which cannot see the tiles'
+  taps at the top; ``make tile-wells`` checks them in the block's GDS instead.
+- Each clock-to-output arc of a Liberty view is one table. The max view gives the
+  block's max arrivals and the ``_min`` view its min arrivals (at the tile's
+  ``cal_sel[3]`` at FF, 248.6 and 237.0 ps at the SDC's 5.4 fF). A level above that reads
+  only the max view times hold from the block's outputs up to 27 ps late at SS, as
+  sign-off does, which reads one view a corner; the top's own flow reads both, and flat
+  timing covers the boundary. Timed with an ideal clock edge at the tile's port, the min
+  views read hold into the top 4 to 7 ps worse than flat timing does.

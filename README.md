@@ -8,7 +8,7 @@ element's error from the observation receiver and feeds a correction back into t
 binary segment. The block is built on ASAP7 as eight copies of one channel tile
 (`dem_tile`) under a top level (`dem_top`) with four SRAMs.
 
-![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 39)](runs/layout_top_routed.png)
+![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 42)](runs/layout_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), integration notes in
@@ -17,48 +17,40 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. The tile passes its whole sign-off run and the release
-bars in both modes (`SIGNOFF PASS`, run 25, and on clean builds in runs 32 and 36). The
-top, rebuilt from an empty build on the tile's derated views, routed and taken through
-its two-pass ECO stage, reads `SIGNOFF OPEN` in its last whole sign-off run: 27 checks
-pass, among them setup and hold in both modes at SS, TT and FF, data slew, routing, DRC,
-IR drop, gate-level simulation, equivalence and the RTL match (run 39,
-[runs/17-derated-views.rst](runs/17-derated-views.rst)). Open:
+The design is not signed off; one item stays open, and it is a fault of the command. The
+tile passes its whole sign-off run and the release bars in both modes (`SIGNOFF PASS`,
+run 25, and on clean builds in runs 32 and 36). The top, on the tile's views with their
+clock-to-output arcs at the tile's own arrivals and a min view for hold, reads `SIGNOFF
+OPEN` in its last whole sign-off run: 28 checks pass, among them setup and hold in both
+modes at SS, TT and FF, clock slew and port skew, data slew, routing, DRC, IR drop,
+gate-level simulation, equivalence and the RTL match (run 42,
+[runs/18-min-views.rst](runs/18-min-views.rst)). Open:
 
-- clocks at `obs_chan[0]`: its register reads 148.8 ps of clock slew at TT against 60
-  (6 of 3,823 pins over) and arrives 56.6 ps (TT) and 61.1 ps (FF) after the mean against
-  55.6 (1 of 564 port registers over). The ECO's clock leaf split now leaves port
-  registers on their leaf's driver, and this one sits 75 µm beyond it on a leaf routed on
-  M2 and M3;
-- flat timing across the hierarchy: hold misses by 5.8 ps at FF and 17.3 ps at SS from
-  the tiles' `cal_sel` outputs into `u_cal_collect.held_sel`. The tile's views now carry
-  the derates in their check arcs, and flat and view timing agree inside the top and into
-  the tiles; out of the tiles each clock-to-output arc is one table from the timer's max
-  analysis, which the top also uses for hold (250.0 ps at FF at `cal_sel[3]`, where the
-  min analysis gives 237.9 ps);
 - sign-off's well check at the top reads the tiles' n-wells but not their taps, a fault of
-  the command (a `tool:` row, tried again on run 39); `make tile-wells` stands in and
-  passes.
+  the command (a `tool:` row, tried again on runs 41 and 42); `make tile-wells` stands in
+  and passes. `signoff run --release` on the top therefore reads FAIL on that item alone.
 
-The own checks pass on run 39's final databases but for flat timing: scan shift through
-all 36 chains, 8 cycles of latency in all 32 lanes, the power ratios (idle 4.6%, two
-channels 31.3%), gated flops, SLVT share, the floorplan rules and the tiles' well taps.
-Every open item is a row in `signoff/pending`.
+The own checks all pass on run 42's final databases: flat timing across the hierarchy at
+SS and FF (hold +0.4 ps at FF), scan shift through all 36 chains, 8 cycles of latency in
+all 32 lanes, the power ratios (idle 4.5%, two channels 31.3%), gated flops, SLVT share,
+the floorplan rules and the tiles' well taps. The open item is the only row in
+`signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst). The tile's come from run 25 on
 the flow of commit 618399b, which clean builds reproduced exactly (run 32 on commit
 304f8d9, run 36 on a new build machine with the views of commit 554d14a) (sign-off by
-`signoff run signoff/dem_tile.toml -j 4 --record`, then `--release`). The top's come
-from run 39: `make top-drt` on commit 3bdd9ea, then `make top-final top-gds top-spef
-top-final-timing` on commit 377ad1a, sign-off by `signoff run signoff/dem_top.toml -j 10
---record` and `make -k -j 3 own-checks CHECK_STAGE=final` on that commit. The layout
-picture is run 39's. The RTL is that of commit 514b946. Figures that rest on the SRAMs'
-typical-only model, or on parasitics estimated from placement, are marked as estimates.
+`signoff run signoff/dem_tile.toml -j 4 --record`, then `--release`); its views were
+written again by commit 7e6b15d. The top's come from run 42: `make top-grt top-drt` on
+commit 7e6b15d, then `make top-eco top-final top-gds top-spef top-final-timing` on the
+flow of commit 5459fcd, sign-off by `signoff run signoff/dem_top.toml -j 10 --record`
+and `make -k -j 3 own-checks CHECK_STAGE=final` on that flow. The layout picture is run
+42's. The RTL is that of commit 514b946. Figures that rest on the SRAMs' typical-only
+model, or on parasitics estimated from placement, are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 4 samples a cycle a channel | 4.00 | bench `workload` |
-| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 39 |
+| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 42 |
 | bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels | `signoff run --only bench` |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; tile 100% | `signoff run --only coverage` |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
@@ -72,26 +64,26 @@ typical-only model, or on parasitics estimated from placement, are marked as est
 | tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | run 25 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
-| top setup at SS | no negative slack | +10.5 ps, extracted (`u_correlator.dump_value` into `u_broadcast.weight_data`) | run 39 |
-| top hold at SS and FF | no negative slack | +4.8 ps SS, +1.4 ps FF in `func`, +0.6 ps FF in `shift`, extracted, through the tiles' views | run 39 |
-| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 148.8 ps at `obs_chan[0]` (6 of 3,823 pins over, open); port skew 50.8 ps SS, 56.6 ps TT, 61.1 ps FF at `obs_chan[0]` (open) | run 39 |
-| top data slew | 320 ps | 0 pins over, worst 297.4 ps at SS | run 39 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks passed; clocks open, LVS wells open (`tool:`) | run 39 |
-| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (208,223 markers in 19 rules that stock blocks break too) | run 39 |
-| top routing | no open or short | 0 of 25,826 signal nets open, 0 shorts, 0 rule violations | run 39 |
-| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 39 |
+| top setup at SS | no negative slack | +7.1 ps, extracted (`u_correlator.dump_value[35]` into the weight memory's `wd_in[21]`; estimate, through the SRAM's typical-only view) | run 42 |
+| top hold at SS and FF | no negative slack | +16.0 ps SS, +3.2 ps FF in both modes, extracted, through the tiles' views | run 42 |
+| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 57.2 ps (0 of 3,823 pins over); port skew 49.9 ps SS, 46.6 ps TT, 45.5 ps FF at `obs_chan[1]` | run 42 |
+| top data slew | 320 ps | 0 pins over, worst 299.8 ps at SS | run 42 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks passed; LVS wells open (`tool:`); `--release` FAIL on that item | run 42 |
+| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (209,058 markers in 18 rules that stock blocks break too) | run 42 |
+| top routing | no open or short | 0 of 25,835 signal nets open, 0 shorts, 0 rule violations | run 42 |
+| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 42 |
 | top detailed route | no violation | 0 after 7 passes (36 minutes); the ECO's first reroute 0 after 7 passes in a second session after a `DRT-1231` stop, its second 0 after 8 passes | runs 38, 39 |
-| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 39 |
-| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 39 |
-| flat timing across the hierarchy | no negative slack at SS and FF | setup +10.5 ps SS; hold −17.3 ps SS and −5.8 ps FF out of the tiles' `cal_sel` (open) | `make flat-timing`, run 39 |
-| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 39 |
-| SLVT share | at most 32% of cells | 0.03% (77 of 287,891) | `make slvt-share`, run 39 |
-| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 39 |
-| full-load power, TT | reported | 128.18 mW standard cells, 138.41 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.73 mW | `make power-reports`, run 39 |
-| idle power | at most 15% of full load | 4.6% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 39 |
-| two channels with calibration | at most 40% of full load | 31.3% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 39 |
-| top static IR drop | 1.8% | 0.94% `VDD`, 1.05% `VSS` | run 39 |
-| size | about 207,000 cells | about 259,000 cells in synthesis (30,329 a tile, 16,104 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 15 |
+| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 42 |
+| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 42 |
+| flat timing across the hierarchy | no negative slack at SS and FF | setup +7.1 ps SS (+83.9 ps across tile edges); hold +13.8 ps SS, +0.4 ps FF | `make flat-timing`, run 42 |
+| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 42 |
+| SLVT share | at most 32% of cells | 0.03% (84 of 287,902) | `make slvt-share`, run 42 |
+| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 42 |
+| full-load power, TT | reported | 128.20 mW standard cells, 138.43 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.75 mW | `make power-reports`, run 42 |
+| idle power | at most 15% of full load | 4.5% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 42 |
+| two channels with calibration | at most 40% of full load | 31.3% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 42 |
+| top static IR drop | 1.8% | 0.95% `VDD`, 1.09% `VSS` | run 42 |
+| size | about 207,000 cells | about 259,000 cells in synthesis (30,329 a tile, 16,441 at the top, run 42); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 15 |
 
 ## RTL freeze
 
@@ -119,29 +111,33 @@ Closed:
   included (run 25), and again by whole runs on clean builds (runs 32 and 36); its timing
   views carry the SDC's derates in their setup and hold arcs, checked against
   `write_timing_model`'s own arcs without them (run 36);
-- the top on the derated views: clock tree and global route with hold repaired for the
-  functional endpoints before the scan hops, detailed route without violation, the ECO
-  stage in two passes (the second over the first's own extraction), extraction and GDS;
-  its whole sign-off run passes setup and hold in both modes and all corners, data slew,
-  routing, DRC, IR drop, gate-level simulation, equivalence and the RTL match (run 39);
+- the top on the tile's views, whose clock-to-output arcs give the tile's own max arrivals
+  and whose `_min` views, read by the top's repair and report stages, give its min ones:
+  clock tree and global route with hold repaired for the functional endpoints before the
+  scan hops and 100 ps of setup slack kept on the loads that it delays, detailed route
+  without violation, the ECO stage in two passes (clock leaf split, port registers far
+  from their leaf's driver on a chain of copies fed one stage up, a last hold repair with
+  the two smallest delay cells), extraction and GDS; its whole sign-off run passes all
+  but the `tool:` item (run 42);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing,
-  the floorplan rules and the tile's well taps in the top's GDS; all run on the final
-  databases of run 39, where all pass but flat timing;
-- the three power reports on the final netlists with extracted parasitics (run 39);
-- `make views` writes both levels' hand-off views, last run on run 39's databases;
-- CI passed on a clean clone of commit 554d14a in 10.6 minutes and of commit 37459a1 in
-  9.5 minutes (`.ci/run`); the commit after 37459a1 changes only this line.
+  the floorplan rules and the tile's well taps in the top's GDS; all pass on the final
+  databases of run 42;
+- the three power reports on the final netlists with extracted parasitics (run 42);
+- `make views` writes both levels' hand-off views, each Liberty view with its `_min`
+  view, last run on run 42's databases;
+- CI passed on a clean clone of commit b720f41 in 11.0 minutes and of commit COMMIT_CI in
+  CI_TIME minutes (`.ci/run`).
 
 Open:
 
-- the top's clock slew and port skew at `obs_chan[0]` and flat hold out of the tiles'
-  `cal_sel` outputs, as above, each with its next step in `signoff/pending`;
-- `signoff run --release` on the top, release 1.0, and a whole `make signoff` from one
-  clean checkout. On the current build machine the stages took about three hours in all
-  (tile 30 minutes, the top's detailed route 36 minutes, its two-pass ECO stage about 50
-  minutes, the top's sign-off run 15 minutes); runs 36 to 39 rebuilt every stage from an
-  empty build, but in several make runs with flow changes between them.
+- sign-off's well check at the top (`tool:`), as above; `signoff run --release` on the
+  top reads FAIL on it alone (run 42), so release 1.0 is not declared;
+- a whole `make signoff` from one clean checkout. On the current build machine the stages
+  took about three hours in all (tile 30 minutes, the top's detailed route 36 minutes,
+  its two-pass ECO stage about 45 minutes, the top's sign-off run 13 minutes); runs 36 to
+  42 rebuilt every stage from an empty build, but in several make runs with flow changes
+  between them.
 
 ## Building
 
