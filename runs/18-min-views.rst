@@ -257,3 +257,17 @@ stages).
    Timing view build/dem_top/dem_top_slow.lib: 2402 check arcs take the derates, 18.4 to 52.6 ps
    Timing view build/dem_top/dem_top_slow.lib: 1808 clock-to-output arcs moved to the max arrivals by -14.9 to -11.4 ps
    Timing view build/dem_top/dem_top_slow_min.lib: min arrivals -38.1 to -17.9 ps from the max ones
+
+The release bars on run 42 (``signoff run signoff/dem_top.toml --release -j 8 --out
+build/signoff/dem_top_release``), where nothing may be open:
+
+.. code-block:: none
+
+   FAIL  lvs          6 of 7 items passed, 269 s
+   SIGNOFF FAIL dem_top (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+The only failing item is the well check of the ``tool:`` row. A first release run on the
+same database errored in ``crossings``, ``sdc``, ``exceptions``, ``clocks``,
+``constrained`` and ``macros`` with "cannot read file build/dem_tile/dem_tile_slow.lib":
+the views' failed fix above had made ``make`` delete the tile's slow view while that run
+read it. The run above was started after the view was written again.

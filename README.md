@@ -126,8 +126,8 @@ Closed:
 - the three power reports on the final netlists with extracted parasitics (run 42);
 - `make views` writes both levels' hand-off views, each Liberty view with its `_min`
   view, last run on run 42's databases;
-- CI passed on a clean clone of commit b720f41 in 11.0 minutes and of commit COMMIT_CI in
-  CI_TIME minutes (`.ci/run`).
+- CI passed on a clean clone of commit b720f41 in 11.0 minutes and of commit 062208e in
+  10.0 minutes (`.ci/run`); the commits after 062208e change only the record and docs.
 
 Open:
 
