@@ -1,9 +1,10 @@
-# Sign-off of both levels: the flow to GDS, a whole sign-off run of each level, then the own checks
+# Sign-off of both levels: the flow to GDS, a whole sign-off run of each level, the own checks, then the hand-off views
 
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_CORES := 4
+SIGNOFF_CORES := 10
 SIGNOFF_FAILED := $(SIGNOFF_DIR)/failed.txt
-SIGNOFF_OWN_CHECKS := gated-flops slvt-share scan-shift power-reports flat-timing floorplan-rules four-state
+SIGNOFF_OWN_CHECKS := gated-flops slvt-share scan-shift power-reports latency-lanes flat-timing floorplan-rules tile-wells \
+	four-state
 
 .PHONY: signoff signoff-tile-flow signoff-top-flow
 
@@ -31,5 +32,6 @@ signoff:
 	@$(call signoff_run,dem_top) || echo "signoff dem_top" >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory CHECK_STAGE=final $$check || echo "$$check" >> $(SIGNOFF_FAILED); done
+	@$(MAKE) --no-print-directory views || echo "views" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d , $(SIGNOFF_FAILED) | sed 's/,/, /g')"; exit 1; fi
 	@echo "make signoff: SIGNOFF PASS at both levels, and every own check passed"
