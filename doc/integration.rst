@@ -11,6 +11,9 @@ on M9, and two clocks. What it does and what is seen at its ports are given in t
 Licorice-DEM specification and the Licorice-DEM interface, and the port tables are not
 repeated here.
 
+These notes describe release 1.0, built from commit ac63bc9 by one ``make signoff`` on a
+clean checkout; their figures come from that build, run 43 of the run record.
+
 Outline and pins
 ----------------
 
@@ -125,7 +128,7 @@ Inside the block one tree runs from ``clk`` to the tiles, whose clock pins are i
 middle of their north edges, to the SRAMs and to the top's registers. ``ring_clk`` has
 a small tree of its own. The chip needs the trees' insertion delay, because the port
 budgets below are counted from the mean clock arrival at the block's registers and not
-from the ``clk`` pin. On the routed block (run 42 of the run record, extracted):
+from the ``clk`` pin. On the routed block (run 43 of the run record, extracted):
 
 .. list-table::
    :header-rows: 1
@@ -389,11 +392,11 @@ copy in ``signoff/dem_top.bumps.toml``. Sign-off feeds the grid at those points 
 the top's configuration includes the file, and otherwise feeds the M9 pins over their
 whole length. The routed tile drops 0.33% on ``VDD`` and 0.34% on ``VSS`` in its own
 sign-off run, with 14.87 mW at TT on the ``workload`` run (run 25). The routed top drops
-0.95% on ``VDD`` and 1.09% on ``VSS`` (run 42); its floorplan leaves the rows on the
+0.95% on ``VDD`` and 1.09% on ``VSS`` (run 43); its floorplan leaves the rows on the
 tiles' edges out over the tiles, so that no rail lies there (run 28 had dropped 8.06% on
 such a rail). At TT on the bench's full load the block takes 128.2 mW in its standard
 cells and 138.4 mW with the SRAMs, whose share is an estimate (``make power-reports``,
-gate-level activity, extracted parasitics, run 42); idle it takes 4.5% and with two
+gate-level activity, extracted parasitics, run 43); idle it takes 4.5% and with two
 channels calibrating 31.3% of the standard cells' full load.
 
 What the chip provides
@@ -477,7 +480,7 @@ Known limitations
   inside the tiles are not in the top's slack. Flat timing (``make flat-timing``) reads
   both levels' netlists together, with one SPEF in which each net that crosses a tile's
   edge is joined from its two pieces, to cover the boundary.
-- The block is not signed off: the top's last whole sign-off run (run 42) reads
+- Release 1.0 is not signed off at the top: its whole sign-off run (run 43) reads
   ``SIGNOFF OPEN`` with one open item, sign-off's well check, which cannot see the tiles'
   taps at the top; ``make tile-wells`` checks them in the block's GDS instead.
 - Each clock-to-output arc of a Liberty view is one table. The max view gives the

@@ -92,4 +92,9 @@ violations.
 42  top ECO: last hold repair  GDS, whole sign-off  +7.1      0        +3.2 (FF)  n/a       0      93,709 (die)    min views
     with small delay cells,    run (OPEN: lvs,
     copies fed one stage up    ``tool:``)
+43  make signoff on a clean    GDS, whole sign-off  +7.1      0        +3.2 (FF)  0         0      93,709 (die)    clean signoff
+    checkout of ac63bc9, both  runs and release
+    levels                     bars (tile PASS;
+                               top OPEN: lvs,
+                               ``tool:``)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

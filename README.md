@@ -17,73 +17,77 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off; one item stays open, and it is a fault of the command. The
-tile passes its whole sign-off run and the release bars in both modes (`SIGNOFF PASS`,
-run 25, and on clean builds in runs 32 and 36). The top, on the tile's views with their
-clock-to-output arcs at the tile's own arrivals and a min view for hold, reads `SIGNOFF
-OPEN` in its last whole sign-off run: 28 checks pass, among them setup and hold in both
-modes at SS, TT and FF, clock slew and port skew, data slew, routing, DRC, IR drop,
-gate-level simulation, equivalence and the RTL match (run 42,
-[runs/18-min-views.rst](runs/18-min-views.rst)). Open:
+**Release 1.0** is commit ac63bc9: its design, flow and constraints, built by one `make
+signoff` on a clean checkout (run 43, [runs/19-clean-signoff.rst](runs/19-clean-signoff.rst)).
+It is released with one open item, a fault of the command; the top is therefore not
+signed off.
 
-- sign-off's well check at the top reads the tiles' n-wells but not their taps, a fault of
-  the command (a `tool:` row, tried again on runs 41 and 42); `make tile-wells` stands in
-  and passes. `signoff run --release` on the top therefore reads FAIL on that item alone.
+- `dem_tile`: `SIGNOFF PASS` in its whole run and in `signoff run --release`, both modes,
+  SS, TT and FF (run 43, as runs 25, 32 and 36).
+- `dem_top`: `SIGNOFF OPEN`, 27 checks passed, among them setup and hold in both modes at
+  SS, TT and FF, clock slew and port skew, data slew, routing, DRC, IR drop, gate-level
+  simulation, equivalence and the RTL match; `signoff run --release` reads `SIGNOFF FAIL`
+  on the same item alone (run 43).
+- Open: sign-off's well check at the top reads the tiles' n-wells but not their taps and
+  finds 2,184 n-wells without a tap, eight times the tile's 273 (a `tool:` row in
+  `signoff/pending`, tried again on runs 41, 42 and 43). `make tile-wells` stands in and
+  passes: all 273 n-wells of the tile reach one of its 1,640 taps in the top's GDS, and the
+  tile's own run passes the check.
 
-The own checks all pass on run 42's final databases: flat timing across the hierarchy at
+The own checks all pass on run 43's final databases: flat timing across the hierarchy at
 SS and FF (hold +0.4 ps at FF), scan shift through all 36 chains, 8 cycles of latency in
 all 32 lanes, the power ratios (idle 4.5%, two channels 31.3%), gated flops, SLVT share,
-the floorplan rules and the tiles' well taps. The open item is the only row in
-`signoff/pending`.
+the floorplan rules, the tiles' well taps and the four-state run. The open item is the
+only row in `signoff/pending`.
 
-Figures come from the runs in [runs/](runs/index.rst). The tile's come from run 25 on
-the flow of commit 618399b, which clean builds reproduced exactly (run 32 on commit
-304f8d9, run 36 on a new build machine with the views of commit 554d14a) (sign-off by
-`signoff run signoff/dem_tile.toml -j 4 --record`, then `--release`); its views were
-written again by commit 7e6b15d. The top's come from run 42: `make top-grt top-drt` on
-commit 7e6b15d, then `make top-eco top-final top-gds top-spef top-final-timing` on the
-flow of commit 5459fcd, sign-off by `signoff run signoff/dem_top.toml -j 10 --record`
-and `make -k -j 3 own-checks CHECK_STAGE=final` on that flow. The layout picture is run
-42's. The RTL is that of commit 514b946. Figures that rest on the SRAMs' typical-only
-model, or on parasitics estimated from placement, are marked as estimates.
+Figures come from the runs in [runs/](runs/index.rst), and those in the table from run
+43: `make signoff` on a fresh clone of commit ac63bc9 with an empty `build/` (163
+minutes), which runs `signoff run signoff/LEVEL.toml -j 10 --record` on each level, the
+own checks and `make views`, then `signoff run --release` on both levels on that build.
+Its databases are byte for byte those of the earlier runs 36 (tile) and 42 (top). The
+clone lay outside the working checkout, so its runs found no lock to compare; the lock
+check passed at both levels in the working checkout at the same commit. The layout
+picture is run 42's, of the same database. The RTL is that of commit 514b946. Figures
+that rest on the SRAMs' typical-only model, or on parasitics estimated from placement,
+are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 4 samples a cycle a channel | 4.00 | bench `workload` |
-| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 42 |
+| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 43 |
 | bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels | `signoff run --only bench` |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; tile 100% | `signoff run --only coverage` |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run signoff/dem_tile.toml --only mutants` (survivors: four shaper terms that no reachable state exercises, and a gate enable term that the four-state run catches) |
 | four-state run after reset | no unknown output | 2,501 cycles known; muted lane clocks held in 5,444 tile cycles | `make four-state` |
-| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars; the whole run again on two clean builds with the same figures | runs 25, 32, 36 |
-| tile setup at SS, 5% OCV, 33 ps | no negative slack | +84.7 ps, extracted | run 25 |
-| tile hold at SS and FF, 8 ps | no negative slack | +30.4 ps SS, +7.9 ps FF, extracted | run 25 |
-| tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 29.9 ps, 26.0 ps | run 25 |
-| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | run 25 |
-| tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | run 25 |
+| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars; the whole run again on three clean builds with the same figures | runs 25, 32, 36, 43 |
+| tile setup at SS, 5% OCV, 33 ps | no negative slack | +84.7 ps, extracted | runs 25, 43 |
+| tile hold at SS and FF, 8 ps | no negative slack | +30.4 ps SS, +7.9 ps FF, extracted | runs 25, 43 |
+| tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 29.9 ps, 26.0 ps | runs 25, 43 |
+| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | runs 25, 43 |
+| tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | runs 25, 43 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
-| top setup at SS | no negative slack | +7.1 ps, extracted (`u_correlator.dump_value[35]` into the weight memory's `wd_in[21]`; estimate, through the SRAM's typical-only view) | run 42 |
-| top hold at SS and FF | no negative slack | +16.0 ps SS, +3.2 ps FF in both modes, extracted, through the tiles' views | run 42 |
-| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 57.2 ps (0 of 3,823 pins over); port skew 49.9 ps SS, 46.6 ps TT, 45.5 ps FF at `obs_chan[1]` | run 42 |
-| top data slew | 320 ps | 0 pins over, worst 299.8 ps at SS | run 42 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks passed; LVS wells open (`tool:`); `--release` FAIL on that item | run 42 |
-| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (209,058 markers in 18 rules that stock blocks break too) | run 42 |
-| top routing | no open or short | 0 of 25,835 signal nets open, 0 shorts, 0 rule violations | run 42 |
-| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 42 |
-| top detailed route | no violation | 0 after 7 passes (36 minutes); the ECO's first reroute 0 after 7 passes in a second session after a `DRT-1231` stop, its second 0 after 8 passes | runs 38, 39 |
-| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 42 |
-| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 42 |
-| flat timing across the hierarchy | no negative slack at SS and FF | setup +7.1 ps SS (+83.9 ps across tile edges); hold +13.8 ps SS, +0.4 ps FF | `make flat-timing`, run 42 |
-| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 42 |
-| SLVT share | at most 32% of cells | 0.03% (84 of 287,902) | `make slvt-share`, run 42 |
-| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 42 |
-| full-load power, TT | reported | 128.20 mW standard cells, 138.43 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.75 mW | `make power-reports`, run 42 |
-| idle power | at most 15% of full load | 4.5% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 42 |
-| two channels with calibration | at most 40% of full load | 31.3% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 42 |
-| top static IR drop | 1.8% | 0.95% `VDD`, 1.09% `VSS` | run 42 |
-| size | about 207,000 cells | about 259,000 cells in synthesis (30,329 a tile, 16,441 at the top, run 42); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 15 |
+| top setup at SS | no negative slack | +7.1 ps, extracted (`u_correlator.dump_value[35]` into the weight memory's `wd_in[21]`; estimate, through the SRAM's typical-only view) | run 43 |
+| top hold at SS and FF | no negative slack | +16.0 ps SS, +3.2 ps FF in both modes, extracted, through the tiles' views | run 43 |
+| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 57.2 ps (0 of 3,823 pins over); port skew 49.9 ps SS, 46.6 ps TT, 45.5 ps FF at `obs_chan[1]` | run 43 |
+| top data slew | 320 ps | 0 pins over, worst 299.8 ps at SS | run 43 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks passed, the lock compared apart; LVS wells open (`tool:`); `--release` FAIL on that item | run 43 |
+| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (209,058 markers in 18 rules that stock blocks break too) | run 43 |
+| top routing | no open or short | 0 of 25,835 signal nets open, 0 shorts, 0 rule violations | run 43 |
+| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 43 |
+| top detailed route | no violation | 0 after 7 passes (24 minutes on 14 threads); the ECO stage's two reroutes 0 after 5 passes each | run 43 |
+| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 43 |
+| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 43 |
+| flat timing across the hierarchy | no negative slack at SS and FF | setup +7.1 ps SS (+83.9 ps across tile edges); hold +13.8 ps SS, +0.4 ps FF | `make flat-timing`, run 43 |
+| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 43 |
+| SLVT share | at most 32% of cells | 0.03% (84 of 287,902) | `make slvt-share`, run 43 |
+| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 43 |
+| full-load power, TT | reported | 128.20 mW standard cells, 138.43 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.75 mW | `make power-reports`, run 43 |
+| idle power | at most 15% of full load | 4.5% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 43 |
+| two channels with calibration | at most 40% of full load | 31.3% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 43 |
+| top static IR drop | 1.8% | 0.95% `VDD`, 1.09% `VSS` | run 43 |
+| size | about 207,000 cells | about 259,000 cells in synthesis (30,333 a tile, 16,441 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 43 |
 
 ## RTL freeze
 
@@ -108,7 +112,7 @@ Closed:
 - the four-state Icarus run, which also holds every muted tile's lane clock still;
 - the tile: routed to GDS on its shallower clock tree (313 to 405 ps at SS after the
   tree, 92 ps of skew) and signed off by a whole run of the command, release bars
-  included (run 25), and again by whole runs on clean builds (runs 32 and 36); its timing
+  included (run 25), and again by whole runs on clean builds (runs 32, 36 and 43); its timing
   views carry the SDC's derates in their setup and hold arcs, checked against
   `write_timing_model`'s own arcs without them (run 36);
 - the top on the tile's views, whose clock-to-output arcs give the tile's own max arrivals
@@ -118,26 +122,27 @@ Closed:
   without violation, the ECO stage in two passes (clock leaf split, port registers far
   from their leaf's driver on a chain of copies fed one stage up, a last hold repair with
   the two smallest delay cells), extraction and GDS; its whole sign-off run passes all
-  but the `tool:` item (run 42);
+  but the `tool:` item (runs 42 and 43);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing,
   the floorplan rules and the tile's well taps in the top's GDS; all pass on the final
-  databases of run 42;
-- the three power reports on the final netlists with extracted parasitics (run 42);
+  databases of run 43;
+- the three power reports on the final netlists with extracted parasitics (run 43);
 - `make views` writes both levels' hand-off views, each Liberty view with its `_min`
-  view, last run on run 42's databases;
-- CI passed on a clean clone of commit b720f41 in 11.0 minutes and of commit 062208e in
-  10.0 minutes (`.ci/run`); the commits after 062208e change only the record and docs.
+  view, last run by `make signoff` in run 43;
+- one `make signoff` on a clean checkout of commit ac63bc9 (run 43, 163 minutes): every
+  stage of both levels, both whole sign-off runs, the own checks and the views; it lists
+  `signoff dem_top` as its one failed part, for the `tool:` item; release 1.0 is declared
+  on it;
+- CI passed on a clean clone of commit ac63bc9 in 9.2 minutes (`.ci/run`); the commits
+  after it change only the record and docs.
 
 Open:
 
-- sign-off's well check at the top (`tool:`), as above; `signoff run --release` on the
-  top reads FAIL on it alone (run 42), so release 1.0 is not declared;
-- a whole `make signoff` from one clean checkout. On the current build machine the stages
-  took about three hours in all (tile 30 minutes, the top's detailed route 36 minutes,
-  its two-pass ECO stage about 45 minutes, the top's sign-off run 13 minutes); runs 36 to
-  42 rebuilt every stage from an empty build, but in several make runs with flow changes
-  between them.
+- sign-off's well check at the top (`tool:`), as above: 2,184 n-wells read without a tap,
+  because the command traces each tile as a black box without its taps; `signoff run
+  --release` on the top reads `SIGNOFF FAIL` on it alone (run 43), and `make signoff`
+  lists `signoff dem_top` as failed. `make tile-wells` stands in and passes.
 
 ## Building
 
@@ -155,7 +160,7 @@ Verilog, KLayout and Python 3.11.
 | `make top-grt`, `make top-eco`, `make top-gds` | the top on the routed tile's views: clock tree, global route, detailed route, the hold ECO on the routed database, and the GDS merged with the tile's |
 | `make own-checks` | gated flops, SLVT share, scan shift, power ratios from gate-level activity, latency per lane, flat timing, the floorplan rules and the tile's well taps in the top's GDS (`make tile-wells`; `make tile-wells-bad` shows it failing with the taps removed); on the final databases once both levels have one |
 | `make pictures` | the routed layout pictures of both levels in `runs/` |
-| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each with `--record`, and the own checks; lists every part that failed |
+| `make signoff` | every level from a clean checkout to GDS, a whole `signoff run` of each with `--record` (10 jobs), the own checks and `make views`; lists every part that failed (163 minutes in run 43) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and resolved SDC by mode of each level, in `build/views/` |
 | `make four-state` | the four-state Icarus run after reset |
 | `make flat-timing-bad` | the SPEF joiner of the flat timing check on a small generated case of two blocks: the joined SPEF must time exactly as a flat one written from the same networks, and two broken block SPEFs must be refused |
