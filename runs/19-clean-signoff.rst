@@ -122,6 +122,10 @@ The SRAMs' share of the power reports rests on their typical-only model: an esti
 ``make views`` wrote GDS, LEF, netlist, Liberty with its ``_min`` view and SPEF at SS, TT
 and FF, and resolved SDC in ``func`` and ``shift``, of both levels in ``build/views/``.
 
+The top's ECO stage read the routed top at +25.45 ps setup and −13.05 ps hold before its
+repair, and its second pass read −79.13 ps setup (``10_eco.pass2.log``) after the first
+pass's reroute, as in runs 41 and 42; the second pass ends at the figures above.
+
 Release bars
 ------------
 

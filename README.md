@@ -134,8 +134,8 @@ Closed:
   stage of both levels, both whole sign-off runs, the own checks and the views; it lists
   `signoff dem_top` as its one failed part, for the `tool:` item; release 1.0 is declared
   on it;
-- CI passed on a clean clone of commit ac63bc9 in 9.2 minutes (`.ci/run`); the commits
-  after it change only the record and docs.
+- CI passed on a clean clone of commit ac63bc9 in 9.2 minutes and of commit 2dd8836 in
+  12.3 minutes (`.ci/run`); the commits after ac63bc9 change only the record and docs.
 
 Open:
 
@@ -143,6 +143,21 @@ Open:
   because the command traces each tile as a black box without its taps; `signoff run
   --release` on the top reads `SIGNOFF FAIL` on it alone (run 43), and `make signoff`
   lists `signoff dem_top` as failed. `make tile-wells` stands in and passes.
+
+Known weaknesses, seen and not acted on (records in [runs/18-min-views.rst](runs/18-min-views.rst)
+and [runs/19-clean-signoff.rst](runs/19-clean-signoff.rst)):
+
+- the ECO stage's first reroute leaves setup at −79.1 ps on the weight memory's write data
+  (run 43, as in runs 41 and 42); its second pass mends it, and the cause was not looked
+  into;
+- the ECO's estimate of new clock wires keeps the extracted parasitics of a net whose pins
+  change, so a new branch on an existing net is left out of it;
+- flat hold at FF across the tile boundary has 0.4 ps to spare;
+- sign-off reads one Liberty view a corner, the max one, so its hold from the tiles'
+  outputs is up to 27 ps optimistic at SS; the top's flow reads the `_min` views, and
+  flat timing covers the boundary;
+- the SRAMs' timing and power rest on their typical-only model, so the top's worst setup
+  path (into `wd_in[21]`) and the SRAMs' share of power are estimates.
 
 ## Building
 
