@@ -126,6 +126,27 @@ The top's ECO stage read the routed top at +25.45 ps setup and −13.05 ps hold 
 repair, and its second pass read −79.13 ps setup (``10_eco.pass2.log``) after the first
 pass's reroute, as in runs 41 and 42; the second pass ends at the figures above.
 
+The first pass was run again alone on a copy of this build's routed top (a scratch run of
+``flow/dem_top/eco.tcl`` into its own folder, stopped when the second pass began), and
+its results timed afresh at SS:
+
+.. code-block:: none
+
+   9_drt.odb over 9_drt_slow.spef                 wd_in[21] +86.1 ps; 0 endpoints below zero
+   first pass, repaired, before its reroute,
+     over 9_drt_slow.spef                         worst -75.4 ps; 37 endpoints below zero
+   first pass, rerouted, over its own extraction  worst -79.1 ps at wd_in[21]
+        u_correlator.u_write1/hold9109/Y (HB4xp67_ASAP7_75t_R)  fanout 9, 8.9 fF, slew 162.9, delay 183.1 ps
+
+So the reroute is not the cause: the first pass's hold repair for the functional
+endpoints (``repair_hold_functional_first``; the last repair of the pass excludes HB3 and
+HB4) put ``hold9109``, an HB4xp67, on the output of ``u_write1/place3281`` ahead of nine
+loads, among them the logic into the weight memory's write data, and timed afresh over
+the same parasitics it already reads 165.5 ps (5.9 fF). It is not in ``9_drt.odb``; in
+the final database it is a ``BUFx4_ASAP7_75t_SL`` after the second pass's repairs. Why
+the repair's 100 ps of setup margin let it through inside that session was not found;
+the second pass remains what mends it.
+
 Release bars
 ------------
 
