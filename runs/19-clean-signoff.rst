@@ -143,9 +143,24 @@ endpoints (``repair_hold_functional_first``; the last repair of the pass exclude
 HB4) put ``hold9109``, an HB4xp67, on the output of ``u_write1/place3281`` ahead of nine
 loads, among them the logic into the weight memory's write data, and timed afresh over
 the same parasitics it already reads 165.5 ps (5.9 fF). It is not in ``9_drt.odb``; in
-the final database it is a ``BUFx4_ASAP7_75t_SL`` after the second pass's repairs. Why
-the repair's 100 ps of setup margin let it through inside that session was not found;
-the second pass remains what mends it.
+the final database it is a ``BUFx4_ASAP7_75t_SL`` after the second pass's repairs.
+
+A probe copy of the stage, stopped after that repair, printed the slacks in the stage's
+own session (SS setup, FF hold, rise / fall, ps):
+
+.. code-block:: none
+
+   before  u_write1/place3281/Y  setup 175.2 / 166.6   hold -10.5 / -9.1
+   after   u_write1/place3281/Y  setup -73.8 / -77.4   hold  +3.3 / +22.0
+           worst path through u_write1/hold5901/A: wd_in[13], +129.9 before, -77.4 after
+
+``repair_timing -hold`` keeps a delay cell off a load only when the load's setup slack is
+short of the hold to add plus the margin: 166.6 ps against about 10 ps plus 100, so the
+load was taken. The 100 ps stand for the difference between an HB4xp67's delay at SS and
+at FF on a light load; here the cell drives nine loads (5.9 fF), takes 165.5 ps with a
+109 ps output slew that slows the next stage too, and costs about 240 ps of setup at SS.
+The margin does not cover a large delay cell on a loaded net. The second pass mends it,
+and the flow was not changed here, since the release build is this one.
 
 Release bars
 ------------

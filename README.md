@@ -149,8 +149,9 @@ and [runs/19-clean-signoff.rst](runs/19-clean-signoff.rst)):
 
 - the ECO stage's first pass leaves setup at −79.1 ps on the weight memory's write data
   (run 43, as in runs 41 and 42): its hold repair puts an HB4xp67 ahead of nine loads in
-  `u_write1`, which already reads −75.4 ps before the reroute when timed afresh; why its
-  100 ps of setup margin let it through was not found, and the second pass mends it;
+  `u_write1`, which already reads −75.4 ps before the reroute: the load had 166.6 ps of
+  setup slack against the repair's 100 ps margin plus about 10 ps of hold, but the cell on
+  a 5.9 fF load costs about 240 ps at SS. The second pass mends it; the flow is unchanged;
 - the ECO's estimate of new clock wires keeps the extracted parasitics of a net whose pins
   change, so a new branch on an existing net is left out of it;
 - flat hold at FF across the tile boundary has 0.4 ps to spare;
