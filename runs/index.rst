@@ -83,7 +83,7 @@ violations.
 39  top ECO in two passes      GDS, whole sign-off  +10.5     0        +0.6 (FF)  n/a       0      93,709 (die)    derated views
                                run (OPEN: clocks,
                                lvs)
-40  top on the min views      global route         −136.3    −3928.0  +8.8       not read  n/a    93,709 (die)    min views
+40  top on the min views       global route         −136.3    −3928.0  +8.8       not read  n/a    93,709 (die)    min views
                                (stopped in
                                detailed route)
 41  top, hold repair with      GDS, whole sign-off  +6.0      0        −5.9 FF    0         0      93,709 (die)    min views
