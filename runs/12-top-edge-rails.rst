@@ -105,14 +105,14 @@ top's tree now brings its registers to 736 to 858 ps at SS (mean 793 ps) and eac
 tile's ``clk`` pin to 411 to 421 ps, 343 ps ahead of the tile's registers at 754 to
 764 ps. Global route left no overflow (14.3% of M2 to M7 used).
 
-====================================  ============  ============
-figure                                run 18        run 26
-====================================  ============  ============
-setup WNS, ``func`` at SS, after tree −1.1 ps       +6.6 ps
-setup WNS, ``func`` at SS, global     +0.1 ps       +1.5 ps
-hold WNS, ``func`` at SS, global      −4.7 ps       −0.8 ps
-hold WNS, ``func`` at FF, global      +3.5 ps       +0.2 ps
-====================================  ============  ============
+=====================================  ============  ============
+figure                                 run 18        run 26
+=====================================  ============  ============
+setup WNS, ``func`` at SS, after tree  −1.1 ps       +6.6 ps
+setup WNS, ``func`` at SS, global      +0.1 ps       +1.5 ps
+hold WNS, ``func`` at SS, global       −4.7 ps       −0.8 ps
+hold WNS, ``func`` at FF, global       +3.5 ps       +0.2 ps
+=====================================  ============  ============
 
 The worst setup path at SS runs from the correlator's ``dump_value`` register into the
 write port of ``u_wgt1``, so its slack rests on the SRAMs' typical-only model and is an

@@ -19,22 +19,22 @@ top's stages, fourteen for the top's detailed routes.
 
 The make run took 163 minutes (``time`` of the whole command), by the databases' times:
 
-=============================================  ===========
-part                                           minutes
-=============================================  ===========
-tile synthesis to detailed placement            3
-tile clock tree and global route                6
-tile detailed route                            15
-tile ECO, final, GDS, extraction, views, timing  4
-top synthesis to detailed placement             3
-top clock tree and global route                 7
-top detailed route                             24
-top ECO stage (two passes, each rerouted)      39
-top final, GDS, extraction, timing              2
-sign-off run of the tile, then of the top      22
-own checks                                     30
-hand-off views of both levels                   8
-=============================================  ===========
+===============================================  =======
+part                                             minutes
+===============================================  =======
+tile synthesis to detailed placement                   3
+tile clock tree and global route                       6
+tile detailed route                                   15
+tile ECO, final, GDS, extraction, views, timing        4
+top synthesis to detailed placement                    3
+top clock tree and global route                        7
+top detailed route                                    24
+top ECO stage (two passes, each rerouted)             39
+top final, GDS, extraction, timing                     2
+sign-off run of the tile, then of the top             22
+own checks                                            30
+hand-off views of both levels                          8
+===============================================  =======
 
 Reproduction
 ------------
