@@ -304,8 +304,27 @@ set_dont_use *_ASAP7_75t_SL
 # Hold into the tiles is repaired through the tiles' views, whose check arcs carry the tiles' derates since
 # the views are written by write_derated_timing_model. Before that, flat timing of run 35 read hold into u_tile7
 # about 15 ps worse at FF than this stage read through the view, and a margin of 7 ps more at the tiles' clock
-# pins stood in for the missing derates.
+# pins stood in for the missing derates. With the derated views, flat timing of runs 42 and 43 still read hold
+# 2.8 ps worse at FF than this stage did (u_broadcast.wb_data[170] into u_tile7's weight bank, +0.4 ps flat
+# against +3.2 ps here), since a view times the tile's clock input with an ideal edge. So paths captured in a
+# tile are repaired to 4 ps more: the clock's 8 ps hold uncertainty is raised to 12 ps at the tiles' clock pins
+# for the hold repairs of this stage, and set back after them.
+set_clock_uncertainty -hold 12 [get_pins u_tile*/clk]
 repair_hold_functional_first $::env(HOLD_MARGIN)
+# Setup after the hold repair
+# The hold repair keeps 100 ps of setup slack on each load that it delays (flow/dem_top/common.tcl), which does
+# not cover a large delay cell on a loaded net: in the first pass of runs 41 to 43 it put hold9109, an HB4xp67,
+# ahead of nine loads (5.9 fF) of u_write1/place3281, whose setup slack of 166.6 ps fell to -77.4 ps at SS, and
+# only the second pass mended it (setup -79.1 ps at the weight memory's write data after the first reroute). As
+# in the tree stage, setup is repaired again in the functional mode after the hold buffers: they stay, and the
+# cells around them are resized, a delay cell among them; the delay cells are kept out of that repair, and the
+# repair below mends the hold that it gives back.
+set_case_analysis 0 [get_ports scan_en]
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+set_dont_use $delay_cells
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+unset_dont_use $delay_cells
+unset_case_analysis [get_ports scan_en]
 # Hold that the setup margin leaves
 # The hold repair keeps 100 ps of setup slack (flow/dem_top/common.tcl), which left eight of the observation
 # inputs' edge_err registers 1.0 to 5.8 ps short at FF in run 41, with over 100 ps of setup slack at SS. A last
@@ -315,6 +334,7 @@ set large_delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_
 set_dont_use $large_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 60
 unset_dont_use $large_delay_cells
+unset_clock_uncertainty -hold [get_pins u_tile*/clk]
 set_case_analysis 0 [get_ports scan_en]
 eco_place_new_cells
 check_macros_fixed
