@@ -11,8 +11,10 @@ on M9, and two clocks. What it does and what is seen at its ports are given in t
 Licorice-DEM specification and the Licorice-DEM interface, and the port tables are not
 repeated here.
 
-These notes describe release 1.0, built from commit ac63bc9 by one ``make signoff`` on a
-clean checkout; their figures come from that build, run 43 of the run record.
+These notes describe release 1.1, built from commit 597c018 by one ``make signoff`` on a
+clean checkout; their figures come from that build, run 46 of the run record. Release 1.1
+differs from release 1.0 (commit ac63bc9, run 43) only in the top's ECO stage, and its
+ports, pins, clocks and views are the same.
 
 Outline and pins
 ----------------
@@ -128,7 +130,7 @@ Inside the block one tree runs from ``clk`` to the tiles, whose clock pins are i
 middle of their north edges, to the SRAMs and to the top's registers. ``ring_clk`` has
 a small tree of its own. The chip needs the trees' insertion delay, because the port
 budgets below are counted from the mean clock arrival at the block's registers and not
-from the ``clk`` pin. On the routed block (run 43 of the run record, extracted):
+from the ``clk`` pin. On the routed block (run 46 of the run record, extracted):
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +151,8 @@ from the ``clk`` pin. On the routed block (run 43 of the run record, extracted):
 
 At SS the top's own registers on ``clk`` are clocked at 672 to 818 ps, the tiles' clock
 pins at 379 to 391 ps with 343 ps of insertion inside each tile, and the SRAMs at 728 to 735 ps.
-The port registers lie within 55.6 ps of the mean at every corner (49.9 ps at SS, 46.6 ps at
-TT and 45.5 ps at FF, at ``obs_chan[1]``).
+The port registers lie within 55.6 ps of the mean at every corner (50.0 ps at SS, 46.6 ps at
+TT and 45.6 ps at FF, at ``obs_chan[1]``).
 
 The ring reaches the core only through two-flop synchronizers. The block's constraints
 bound these crossings, and the scan hop from ``clk`` into the ring segment, to one core
@@ -392,11 +394,11 @@ copy in ``signoff/dem_top.bumps.toml``. Sign-off feeds the grid at those points 
 the top's configuration includes the file, and otherwise feeds the M9 pins over their
 whole length. The routed tile drops 0.33% on ``VDD`` and 0.34% on ``VSS`` in its own
 sign-off run, with 14.87 mW at TT on the ``workload`` run (run 25). The routed top drops
-0.95% on ``VDD`` and 1.09% on ``VSS`` (run 43); its floorplan leaves the rows on the
+0.95% on ``VDD`` and 1.09% on ``VSS`` (run 46); its floorplan leaves the rows on the
 tiles' edges out over the tiles, so that no rail lies there (run 28 had dropped 8.06% on
 such a rail). At TT on the bench's full load the block takes 128.2 mW in its standard
 cells and 138.4 mW with the SRAMs, whose share is an estimate (``make power-reports``,
-gate-level activity, extracted parasitics, run 43); idle it takes 4.5% and with two
+gate-level activity, extracted parasitics, run 46); idle it takes 4.5% and with two
 channels calibrating 31.3% of the standard cells' full load.
 
 What the chip provides
@@ -480,7 +482,7 @@ Known limitations
   inside the tiles are not in the top's slack. Flat timing (``make flat-timing``) reads
   both levels' netlists together, with one SPEF in which each net that crosses a tile's
   edge is joined from its two pieces, to cover the boundary.
-- Release 1.0 is not signed off at the top: its whole sign-off run (run 43) reads
+- Release 1.1 is not signed off at the top: its whole sign-off run (run 46) reads
   ``SIGNOFF OPEN`` with one open item, sign-off's well check, which cannot see the tiles'
   taps at the top; ``make tile-wells`` checks them in the block's GDS instead.
 - Each clock-to-output arc of a Liberty view is one table. The max view gives the
@@ -489,4 +491,7 @@ Known limitations
   only the max view times hold from the block's outputs up to 27 ps late at SS, as
   sign-off does, which reads one view a corner; the top's own flow reads both, and flat
   timing covers the boundary. Timed with an ideal clock edge at the tile's port, the min
-  views read hold into the top 4 to 7 ps worse than flat timing does.
+  views read hold into the top 4 to 7 ps worse than flat timing does, and the max views
+  read hold at the tile's inputs up to 6.4 ps better (run 45): a level above that repairs
+  hold into the tiles through the views should keep that much margin at their clock
+  pins. The top keeps 4 ps (its ECO stage), and flat timing reads +0.6 ps there at FF.

@@ -97,4 +97,15 @@ violations.
     levels                     bars (tile PASS;
                                top OPEN: lvs,
                                ``tool:``)
+44  top ECO first pass with    repair, before the   +22.6     0        +3.2 (FF)  n/a       n/a    93,709 (die)    ECO setup after hold
+    setup repair after hold    reroute (scratch)
+    (probe)
+45  top from the ECO stage,    GDS, whole sign-off  +13.8     0        +3.5 (FF)  n/a       0      93,709 (die)    ECO setup after hold
+    commit 597c018             run (OPEN: lvs,
+                               ``tool:``)
+46  make signoff on a clean    GDS, whole sign-off  +13.8     0        +3.5 (FF)  0         0      93,709 (die)    ECO setup after hold
+    checkout of 597c018, both  runs and release
+    levels                     bars (tile PASS;
+                               top OPEN: lvs,
+                               ``tool:``)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

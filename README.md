@@ -17,77 +17,80 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.0** is commit ac63bc9: its design, flow and constraints, built by one `make
-signoff` on a clean checkout (run 43, [runs/19-clean-signoff.rst](runs/19-clean-signoff.rst)).
+**Release 1.1** is commit 597c018: its design, flow and constraints, built by one `make
+signoff` on a clean checkout (run 46, [runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst)).
 It is released with one open item, a fault of the command; the top is therefore not
-signed off.
+signed off. Release 1.1 differs from release 1.0 (commit ac63bc9, run 43,
+[runs/19-clean-signoff.rst](runs/19-clean-signoff.rst)) in the top's ECO stage alone,
+which now repairs setup again after its hold buffers: the top's setup at SS went from
++7.1 to +13.8 ps, and the first pass no longer leaves −79.1 ps for the second to mend.
 
 - `dem_tile`: `SIGNOFF PASS` in its whole run and in `signoff run --release`, both modes,
-  SS, TT and FF (run 43, as runs 25, 32 and 36).
-- `dem_top`: `SIGNOFF OPEN`, 27 checks passed, among them setup and hold in both modes at
-  SS, TT and FF, clock slew and port skew, data slew, routing, DRC, IR drop, gate-level
+  SS, TT and FF (run 46, as runs 25, 32, 36 and 43).
+- `dem_top`: `SIGNOFF OPEN`, 27 checks passed (28 with the lock), among them setup and
+  hold in both modes at SS, TT and FF, clock slew and port skew, data slew, routing, DRC, IR drop, gate-level
   simulation, equivalence and the RTL match; `signoff run --release` reads `SIGNOFF FAIL`
-  on the same item alone (run 43).
+  on the same item alone (run 46).
 - Open: sign-off's well check at the top reads the tiles' n-wells but not their taps and
   finds 2,184 n-wells without a tap, eight times the tile's 273 (a `tool:` row in
-  `signoff/pending`, tried again on runs 41, 42 and 43). `make tile-wells` stands in and
-  passes: all 273 n-wells of the tile reach one of its 1,640 taps in the top's GDS, and the
+  `signoff/pending`, tried again on runs 41, 42, 43, 45 and 46). `make tile-wells` stands
+  in and passes: all 273 n-wells of the tile reach one of its 1,640 taps in the top's GDS, and the
   tile's own run passes the check.
 
-The own checks all pass on run 43's final databases: flat timing across the hierarchy at
-SS and FF (hold +0.4 ps at FF), scan shift through all 36 chains, 8 cycles of latency in
+The own checks all pass on run 46's final databases: flat timing across the hierarchy at
+SS and FF (hold +0.6 ps at FF), scan shift through all 36 chains, 8 cycles of latency in
 all 32 lanes, the power ratios (idle 4.5%, two channels 31.3%), gated flops, SLVT share,
 the floorplan rules, the tiles' well taps and the four-state run. The open item is the
 only row in `signoff/pending`.
 
 Figures come from the runs in [runs/](runs/index.rst), and those in the table from run
-43: `make signoff` on a fresh clone of commit ac63bc9 with an empty `build/` (163
-minutes), which runs `signoff run signoff/LEVEL.toml -j 10 --record` on each level, the
-own checks and `make views`, then `signoff run --release` on both levels on that build.
-Its databases are byte for byte those of the earlier runs 36 (tile) and 42 (top). The
-clone lay outside the working checkout, so its runs found no lock to compare; the lock
-check passed at both levels in the working checkout at the same commit. The layout
-picture is run 42's, of the same database. The RTL is that of commit 514b946. Figures
+46: `make signoff` on a fresh clone of commit 597c018 with an empty `build/` (194
+minutes, beside run 45), which runs `signoff run signoff/LEVEL.toml -j 10 --record` on
+each level, the own checks and `make views`, then `signoff run --release` on both levels
+on that build. Its databases are byte for byte those of run 45, which rebuilt the same
+commit from the ECO stage in the working checkout, where the lock check passed at both
+levels; the clone lay outside it, so its runs found no lock to compare. The layout
+picture is run 45's, of the same database. The RTL is that of commit 514b946. Figures
 that rest on the SRAMs' typical-only model, or on parasitics estimated from placement,
 are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 4 samples a cycle a channel | 4.00 | bench `workload` |
-| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 43 |
+| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 46 |
 | bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels | `signoff run --only bench` |
 | coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; tile 100% | `signoff run --only coverage` |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run signoff/dem_tile.toml --only mutants` (survivors: four shaper terms that no reachable state exercises, and a gate enable term that the four-state run catches) |
 | four-state run after reset | no unknown output | 2,501 cycles known; muted lane clocks held in 5,444 tile cycles | `make four-state` |
-| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars; the whole run again on three clean builds with the same figures | runs 25, 32, 36, 43 |
-| tile setup at SS, 5% OCV, 33 ps | no negative slack | +84.7 ps, extracted | runs 25, 43 |
-| tile hold at SS and FF, 8 ps | no negative slack | +30.4 ps SS, +7.9 ps FF, extracted | runs 25, 43 |
-| tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 29.9 ps, 26.0 ps | runs 25, 43 |
-| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | runs 25, 43 |
-| tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | runs 25, 43 |
+| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars; the whole run again on four clean builds with the same figures | runs 25, 32, 36, 43, 46 |
+| tile setup at SS, 5% OCV, 33 ps | no negative slack | +84.7 ps, extracted | runs 25, 43, 46 |
+| tile hold at SS and FF, 8 ps | no negative slack | +30.4 ps SS, +7.9 ps FF, extracted | runs 25, 43, 46 |
+| tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 29.9 ps, 26.0 ps | runs 25, 43, 46 |
+| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | runs 25, 43, 46 |
+| tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | runs 25, 43, 46 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
-| top setup at SS | no negative slack | +7.1 ps, extracted (`u_correlator.dump_value[35]` into the weight memory's `wd_in[21]`; estimate, through the SRAM's typical-only view) | run 43 |
-| top hold at SS and FF | no negative slack | +16.0 ps SS, +3.2 ps FF in both modes, extracted, through the tiles' views | run 43 |
-| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 57.2 ps (0 of 3,823 pins over); port skew 49.9 ps SS, 46.6 ps TT, 45.5 ps FF at `obs_chan[1]` | run 43 |
-| top data slew | 320 ps | 0 pins over, worst 299.8 ps at SS | run 43 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks passed, the lock compared apart; LVS wells open (`tool:`); `--release` FAIL on that item | run 43 |
-| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (209,058 markers in 18 rules that stock blocks break too) | run 43 |
-| top routing | no open or short | 0 of 25,835 signal nets open, 0 shorts, 0 rule violations | run 43 |
-| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 43 |
-| top detailed route | no violation | 0 after 7 passes (24 minutes on 14 threads); the ECO stage's two reroutes 0 after 5 passes each | run 43 |
-| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 43 |
+| top setup at SS | no negative slack | +13.8 ps, extracted (`u_correlator.dump_value[35]` into the weight memory's `wd_in[21]`; estimate, through the SRAM's typical-only view) | run 46 |
+| top hold at SS and FF | no negative slack | +16.2 ps SS, +3.5 ps FF in both modes, extracted, through the tiles' views | run 46 |
+| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 57.2 ps (0 of 3,823 pins over); port skew 50.0 ps SS, 46.6 ps TT, 45.6 ps FF at `obs_chan[1]` | run 46 |
+| top data slew | 320 ps | 0 pins over, worst 299.7 ps at SS | run 46 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks passed, the lock compared apart; LVS wells open (`tool:`); `--release` FAIL on that item | run 46 |
+| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (209,035 markers in 18 rules that stock blocks break too) | run 46 |
+| top routing | no open or short | 0 of 25,836 signal nets open, 0 shorts, 0 rule violations | run 46 |
+| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 46 |
+| top detailed route | no violation | 0 after 7 passes (24 minutes on 14 threads in run 43); the ECO stage's two reroutes 0 after 6 and 7 passes | runs 43, 46 |
+| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 46 |
 | top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 43 |
-| flat timing across the hierarchy | no negative slack at SS and FF | setup +7.1 ps SS (+83.9 ps across tile edges); hold +13.8 ps SS, +0.4 ps FF | `make flat-timing`, run 43 |
-| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 43 |
-| SLVT share | at most 32% of cells | 0.03% (84 of 287,902) | `make slvt-share`, run 43 |
-| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 43 |
-| full-load power, TT | reported | 128.20 mW standard cells, 138.43 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.75 mW | `make power-reports`, run 43 |
-| idle power | at most 15% of full load | 4.5% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 43 |
-| two channels with calibration | at most 40% of full load | 31.3% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 43 |
-| top static IR drop | 1.8% | 0.95% `VDD`, 1.09% `VSS` | run 43 |
-| size | about 207,000 cells | about 259,000 cells in synthesis (30,333 a tile, 16,441 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | run 43 |
+| flat timing across the hierarchy | no negative slack at SS and FF | setup +13.8 ps SS (+83.9 ps across tile edges); hold +13.7 ps SS, +0.6 ps FF | `make flat-timing`, run 46 |
+| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 46 |
+| SLVT share | at most 32% of cells | 0.03% (83 of 287,903) | `make slvt-share`, run 46 |
+| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 46 |
+| full-load power, TT | reported | 128.20 mW standard cells, 138.43 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.75 mW | `make power-reports`, run 46 |
+| idle power | at most 15% of full load | 4.5% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 46 |
+| two channels with calibration | at most 40% of full load | 31.3% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 46 |
+| top static IR drop | 1.8% | 0.95% `VDD`, 1.09% `VSS` | run 46 |
+| size | about 207,000 cells | about 259,000 cells in synthesis (30,333 a tile, 16,441 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | runs 43, 46 |
 
 ## RTL freeze
 
@@ -120,20 +123,21 @@ Closed:
   clock tree and global route with hold repaired for the functional endpoints before the
   scan hops and 100 ps of setup slack kept on the loads that it delays, detailed route
   without violation, the ECO stage in two passes (clock leaf split, port registers far
-  from their leaf's driver on a chain of copies fed one stage up, a last hold repair with
-  the two smallest delay cells), extraction and GDS; its whole sign-off run passes all
-  but the `tool:` item (runs 42 and 43);
+  from their leaf's driver on a chain of copies fed one stage up, setup repaired again
+  after the hold buffers, a last hold repair with the two smallest delay cells),
+  extraction and GDS; its whole sign-off run passes all but the `tool:` item (runs 42,
+  43, 45 and 46);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing,
   the floorplan rules and the tile's well taps in the top's GDS; all pass on the final
-  databases of run 43;
-- the three power reports on the final netlists with extracted parasitics (run 43);
+  databases of run 46;
+- the three power reports on the final netlists with extracted parasitics (run 46);
 - `make views` writes both levels' hand-off views, each Liberty view with its `_min`
-  view, last run by `make signoff` in run 43;
-- one `make signoff` on a clean checkout of commit ac63bc9 (run 43, 163 minutes): every
-  stage of both levels, both whole sign-off runs, the own checks and the views; it lists
-  `signoff dem_top` as its one failed part, for the `tool:` item; release 1.0 is declared
-  on it;
+  view, last run by `make signoff` in run 46;
+- one `make signoff` on a clean checkout of commit 597c018 (run 46, 194 minutes):
+  every stage of both levels, both whole sign-off runs, the own checks and the views; it
+  lists `signoff dem_top` as its one failed part, for the `tool:` item; release 1.1 is
+  declared on it, as release 1.0 was on run 43 (commit ac63bc9, 163 minutes);
 - CI passed on a clean clone of commit ac63bc9 in 9.2 minutes and of commit 2dd8836 in
   12.3 minutes (`.ci/run`); the commits after ac63bc9 change only the record and docs.
 
@@ -141,20 +145,19 @@ Open:
 
 - sign-off's well check at the top (`tool:`), as above: 2,184 n-wells read without a tap,
   because the command traces each tile as a black box without its taps; `signoff run
-  --release` on the top reads `SIGNOFF FAIL` on it alone (run 43), and `make signoff`
+  --release` on the top reads `SIGNOFF FAIL` on it alone (run 46), and `make signoff`
   lists `signoff dem_top` as failed. `make tile-wells` stands in and passes.
 
-Known weaknesses, seen and not acted on (records in [runs/18-min-views.rst](runs/18-min-views.rst)
-and [runs/19-clean-signoff.rst](runs/19-clean-signoff.rst)):
+Known weaknesses, seen and not acted on (records in [runs/18-min-views.rst](runs/18-min-views.rst),
+[runs/19-clean-signoff.rst](runs/19-clean-signoff.rst) and
+[runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst)):
 
-- the ECO stage's first pass leaves setup at −79.1 ps on the weight memory's write data
-  (run 43, as in runs 41 and 42): its hold repair puts an HB4xp67 ahead of nine loads in
-  `u_write1`, which already reads −75.4 ps before the reroute: the load had 166.6 ps of
-  setup slack against the repair's 100 ps margin plus about 10 ps of hold, but the cell on
-  a 5.9 fF load costs about 240 ps at SS. The second pass mends it; the flow is unchanged;
 - the ECO's estimate of new clock wires keeps the extracted parasitics of a net whose pins
   change, so a new branch on an existing net is left out of it;
-- flat hold at FF across the tile boundary has 0.4 ps to spare;
+- flat hold at FF across the tile boundary has 0.6 ps to spare (`u_broadcast.wb_data[182]`
+  into `u_tile7`'s weight bank): the tiles' views read hold at the tiles' inputs up to
+  6.4 ps better than flat timing, and the 4 ps of margin that the ECO adds there covers
+  only part of it (run 45);
 - sign-off reads one Liberty view a corner, the max one, so its hold from the tiles'
   outputs is up to 27 ps optimistic at SS; the top's flow reads the `_min` views, and
   flat timing covers the boundary;
