@@ -139,7 +139,8 @@ Closed:
   lists `signoff dem_top` as its one failed part, for the `tool:` item; release 1.1 is
   declared on it, as release 1.0 was on run 43 (commit ac63bc9, 163 minutes);
 - CI passed on a clean clone of commit ac63bc9 in 9.2 minutes and of commit 2dd8836 in
-  12.3 minutes (`.ci/run`); the commits after ac63bc9 change only the record and docs.
+  12.3 minutes, and of commit 8b5ffd1 in 9.4 minutes (`.ci/run`); the commit after 597c018
+  changes only the record and docs.
 
 Open:
 
