@@ -1,6 +1,7 @@
 // Running accumulators of the 60 elements and the value each one dumps.
-// In a counted cycle only the dither-decided element of each lane moves, so
-// one adder per lane serves its 15 elements. The count decision follows
+// In a counted cycle only the dither-decided element of each lane moves, and
+// only when the lane's error is usable, so one adder per lane serves its 15
+// elements. The count decision follows
 // ch_muted from the tiles, late in the cycle, so the sums run one cycle
 // behind on registered operands, and only the dumped value, taken in the read
 // cycle, uses the count of its own cycle.
@@ -52,15 +53,31 @@ module dem_corr_accumulators (
 
   // Lane terms, 64 - err for dither 0 and 64 + err for dither 1. The error
   // holds the dither itself, +64 or -64 LSB, and the constant removes it.
-  logic signed [17:0] lane_error  [4];
-  logic signed [17:0] prior_error [4];
-  logic signed [17:0] lane_term   [4];
-  logic signed [17:0] prior_term  [4];
+  // A lane's error is used only when it and the error of the other dither
+  // sign, 128 LSB lower for dither 0 and higher for dither 1, both lie inside
+  // the 12-bit limits: -1919 to 2046 for dither 0, -2047 to 1918 for dither 1.
+  // The test is the same for both signs on the error with the dither removed,
+  // -1983 to 1982, so it drops a saturated error without a bias of its own.
+  logic signed [17:0] lane_error   [4];
+  logic signed [17:0] prior_error  [4];
+  logic signed [17:0] lane_term    [4];
+  logic signed [17:0] prior_term   [4];
+  logic        [3:0]  lane_usable;
+  logic        [3:0]  prior_usable;
+
+  function automatic logic usable(logic signed [11:0] error, logic sign);
+    if (sign) begin
+      return error != -12'sd2048 && error <= 12'sd1918;
+    end
+    return error >= -12'sd1919 && error != 12'sd2047;
+  endfunction
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_error[lane]  = 18'(signed'(err[12*lane +: 12]));
-      prior_error[lane] = 18'(signed'(prior_err[12*lane +: 12]));
+      lane_error[lane]   = 18'(signed'(err[12*lane +: 12]));
+      prior_error[lane]  = 18'(signed'(prior_err[12*lane +: 12]));
+      lane_usable[lane]  = usable(err[12*lane +: 12], dither[lane]);
+      prior_usable[lane] = usable(prior_err[12*lane +: 12], prior_dither[lane]);
       if (dither[lane]) begin
         lane_term[lane] = 18'sd64 + lane_error[lane];
       end else begin
@@ -83,7 +100,7 @@ module dem_corr_accumulators (
 
   always_comb begin
     for (int k = 0; k < 60; k++) begin
-      moves[k]  = prior_count && prior_sel[k];
+      moves[k]  = prior_count && prior_sel[k] && prior_usable[k / 15];
       dumped[k] = prior_dump[k / 30] && (prior_slot[k / 30] == 5'(k % 30));
     end
   end
@@ -139,7 +156,7 @@ module dem_corr_accumulators (
         if (slot_hot[pair][j]) begin
           slot_sum    = slot_sum | running[30*pair + j];
           prior_moved = prior_moved | moves[30*pair + j];
-          decided     = decided | sel[30*pair + j];
+          decided     = decided | (sel[30*pair + j] && lane_usable[2*pair + j / 15]);
         end
       end
     end

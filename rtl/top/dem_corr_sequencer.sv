@@ -1,6 +1,8 @@
 // Correlator control: memory clearing, visits, counting and the sweep.
 // A visit starts 30 cycles after its channel is picked, because the receiver
-// may take that long to follow obs_chan. ch_muted arrives late from the tiles,
+// may take that long to follow obs_chan. A visit whose count has not completed
+// ends early in its 2^(9 + step)-th cycle, as for a mute, so that a channel
+// whose words the receiver leaves out cannot hold the correlator. ch_muted arrives late from the tiles,
 // so every value that depends on the mute of the observed channel is formed for
 // both cases and selected last.
 module dem_corr_sequencer (
@@ -44,6 +46,7 @@ module dem_corr_sequencer (
   logic        first_pass;
   logic [5:0]  position;
   logic [23:0] counted;
+  logic [23:0] elapsed;
 
   // Next channel
   logic       any_unmuted;
@@ -61,13 +64,18 @@ module dem_corr_sequencer (
   assign start   = (state == WAIT) && cal_run && any_unmuted;
   assign settled = (state == SETTLE) && (position == 6'd29);
 
-  // Counting, as long as the observed channel stays unmuted
+  // Counting, as long as the observed channel stays unmuted and the visit has
+  // not run out of cycles
   logic [23:0] last_count;
+  logic [23:0] last_cycle;
+  logic        expired;
   logic        count_live;
   logic        done_live;
 
   assign last_count = (24'd256 << visit_step) - 24'd1;
-  assign count_live = (state == VISIT) && counting && cal_run && obs_valid && cal_valid;
+  assign last_cycle = 24'((25'd512 << visit_step) - 25'd1);
+  assign expired    = elapsed == last_cycle;
+  assign count_live = (state == VISIT) && counting && cal_run && !expired && obs_valid && cal_valid;
   assign done_live  = count_live && (counted == last_count);
 
   // Next state, except for the values that depend on the mute
@@ -140,8 +148,9 @@ module dem_corr_sequencer (
     endcase
   end
 
-  // Counting and closing for both cases of the mute. A muted channel ends
-  // the visit early: the cycle is not counted and counting stops.
+  // Counting and closing for both cases of the mute. A muted channel or the
+  // last cycle ends the visit early: the cycle is not counted and counting
+  // stops.
   logic counting_live;
   logic counting_muted;
   logic closing_live;
@@ -160,7 +169,7 @@ module dem_corr_sequencer (
         closing_muted  = 1'b0;
       end
       VISIT: begin
-        counting_live  = counting && cal_run && !done_live;
+        counting_live  = counting && cal_run && !expired && !done_live;
         counting_muted = 1'b0;
         if (last_write) begin
           closing_live  = 1'b0;
@@ -304,6 +313,17 @@ module dem_corr_sequencer (
       counted <= '0;
     end else if (count) begin
       counted <= counted + 24'd1;
+    end
+  end
+
+  // Cycles of the visit while it counts, cleared while waiting
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      elapsed <= '0;
+    end else if (state == WAIT) begin
+      elapsed <= '0;
+    end else if (state == VISIT && counting) begin
+      elapsed <= elapsed + 24'd1;
     end
   end
 
