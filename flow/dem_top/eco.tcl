@@ -301,15 +301,13 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 set_dont_use *_ASAP7_75t_SL
-# Hold into the tiles is repaired through the tiles' views, whose check arcs carry the tiles' derates since
-# the views are written by write_derated_timing_model. Before that, flat timing of run 35 read hold into u_tile7
-# about 15 ps worse at FF than this stage read through the view, and a margin of 7 ps more at the tiles' clock
-# pins stood in for the missing derates. With the derated views, flat timing of runs 42 and 43 still read hold
-# 2.8 ps worse at FF than this stage did (u_broadcast.wb_data[170] into u_tile7's weight bank, +0.4 ps flat
-# against +3.2 ps here), since a view times the tile's clock input with an ideal edge. So paths captured in a
-# tile are repaired to 4 ps more: the clock's 8 ps hold uncertainty is raised to 12 ps at the tiles' clock pins
-# for the hold repairs of this stage, and set back after them.
-set_clock_uncertainty -hold 12 [get_pins u_tile*/clk]
+# Hold into the tiles is repaired through the tiles' views, whose check arcs carry the tiles' derates (written
+# by write_derated_timing_model). A view still times the tile's clock input with an ideal edge, and flat timing
+# of run 46 read hold into the tiles up to 6.4 ps worse at FF than the views did (u_broadcast.wb_data[182] into
+# u_tile7/wb_data[14], +0.6 ps flat against +7.0 ps through the view). So paths captured in a tile are repaired
+# to 10 ps more: the clock's 8 ps hold uncertainty is raised to 18 ps at the tiles' clock pins for the hold
+# repairs of this stage, and set back after them.
+set_clock_uncertainty -hold 18 [get_pins u_tile*/clk]
 repair_hold_functional_first $::env(HOLD_MARGIN)
 # Setup after the hold repair
 # The hold repair keeps 100 ps of setup slack on each load that it delays (flow/dem_top/common.tcl), which does
