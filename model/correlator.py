@@ -2,9 +2,11 @@
 
 The correlator visits one unmuted channel at a time. A visit starts once the channel
 has settled for SETTLE_CYCLES cycles after its pick, so that the receiver can follow
-obs_chan. In every counted cycle the dither-decided element of each lane adds 64 - err
-for dither sign 0 and 64 + err for dither sign 1, which removes the dither that the
-error holds, and every other element adds nothing. A sweep dumps the running values
+obs_chan, and ends early in its cycle 2^(9 + step) if its count has not completed. In
+every counted cycle the dither-decided element of each lane adds 64 - err for dither
+sign 0 and 64 + err for dither sign 1, which removes the dither that the error holds,
+unless that error or the other dither sign's would reach the 12-bit limits, and every
+other element adds nothing. A sweep dumps the running values
 into 40-bit words in the accumulator memories, and the pass after the counting ends,
 complete or early, steps every weight by its word shifted right 16 and broadcasts it.
 """
@@ -34,9 +36,22 @@ SETTLE = "settle"
 VISIT = "visit"
 
 
+# The error with the dither removed, err - 64 for dither 0 and err + 64 for dither 1,
+# must lie in this range for both signs' errors, 128 LSB apart, to lie strictly inside
+# the 12-bit limits (-1983 to 1982)
+USABLE_MIN = -2048 + DITHER + 1
+USABLE_MAX = 2047 - DITHER - 1
+
+
+def usable(dither, err):
+    """Whether the error and the other dither sign's, 128 LSB away, are both unsaturated."""
+    removed = err + DITHER if dither else err - DITHER
+    return USABLE_MIN <= removed <= USABLE_MAX
+
+
 def term(decided, dither, err):
     """Contribution of one counted cycle to an element's running accumulator."""
-    if not decided:
+    if not decided or not usable(dither, err):
         return 0
     if dither:
         return DITHER + err
@@ -114,6 +129,7 @@ class Correlator:
         self.first_pass = 0
         self.sc = 0
         self.counted = 0
+        self.elapsed = 0
         self.run = [0] * POSITIONS
         self.broadcast = (0, 0, 0, 0)
 
@@ -163,6 +179,7 @@ class Correlator:
         self.first_pass = 0
         self.sc = 0
         self.counted = 0
+        self.elapsed = 0
         self.run = [0] * POSITIONS
         self.broadcast = (0, 0, 0, 0)
 
@@ -207,14 +224,17 @@ class Correlator:
         self.fin = 0
         self.first_pass = 1
         self.counted = 0
+        self.elapsed = 0
         self.events.append(("start", self.cycle_number + 1, self.visit_chan))
 
     def _visit(self, cal_run, step_reg, ch_muted, obs_valid, errors, cal_word):
         c = self.visit_chan
         target = 1 << (8 + step_reg)
+        last_cycle = (1 << (9 + step_reg)) - 1
 
         # counting
-        early = self.counting and (ch_muted[c] or not cal_run)
+        expired = self.elapsed == last_cycle
+        early = self.counting and (ch_muted[c] or not cal_run or expired)
         cal_valid, dither, decided = unpack_cal(cal_word)
         count = self.counting and not early and obs_valid and cal_valid
         counting_next = self.counting
@@ -318,6 +338,8 @@ class Correlator:
             self.closing = 0
             self.events.append(("end", self.cycle_number, c, self.complete))
 
+        if self.counting:
+            self.elapsed += 1
         self.counting = counting_next
         self.counted = counted_next
         self.complete = complete_next

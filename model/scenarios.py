@@ -3,6 +3,7 @@
 import math
 import random
 
+import correlator
 from correlator import SETTLE_CYCLES, SLOTS
 from dem_model import (CHANNELS, CLK_PERIOD_PS, OBS_DELAY, RING_PERIOD_PS, Simulation,
                        first_clk_edge_after_ring_edge)
@@ -14,15 +15,34 @@ from tile import (DITHER, ELEMENTS, LANES, OTHER_LSB_OFFSET, WEIGHTS, decided_ke
 LSB_SCALE = 256
 OBS_SWITCH = 32
 WRONG_SEED = 3203
-DIRECTED_ERROR = 2047
-NEGATIVE_ERROR = -1983
 PUSH = 64
 UNIT_LSB = 4096
 SINE = [round(32767 * math.sin(2 * math.pi * i / 4096)) for i in range(4096)]
 
 
+# The largest directed E whose errors are usable with either dither sign
+DIRECTED_ERROR = 1982
+NEGATIVE_ERROR = -1982
+
+# Lowest and highest usable error by dither sign
+USABLE_LIMITS = {0: (-1919, 2046), 1: (-2047, 1918)}
+
+
 def clamp(value, low, high):
     return max(low, min(high, value))
+
+
+def usable_error(d, err):
+    """Both the error and the other dither sign's error lie strictly inside 12 bits."""
+    other = err + 2 * DITHER if d else err - 2 * DITHER
+    return all(-2048 < value < 2047 for value in (err, other))
+
+
+def counted_term(d, err):
+    """What a counted cycle adds for the dither-decided element of a lane."""
+    if not usable_error(d, err):
+        return 0
+    return DITHER + err if d else DITHER - err
 
 
 def update_cycle(k):
@@ -250,6 +270,26 @@ class ExtremeSignal:
         return samples
 
 
+class MidScaleSignal:
+    """Another signal, with every lane of one channel near mid-scale from a given cycle on.
+
+    The samples are offset binary 32768 + r with r uniform in -64 to 63, all within the
+    dither of the boundary of segment 8, so every one has a dither-decided element.
+    """
+
+    def __init__(self, rng, other, channel, first):
+        self.rng = rng
+        self.other = other
+        self.channel = channel
+        self.first = first
+
+    def __call__(self, n):
+        samples = self.other(n)
+        if n >= self.first:
+            samples[self.channel] = [self.rng.randint(-DITHER, DITHER - 1) for _ in range(LANES)]
+        return samples
+
+
 # Ring programs
 
 
@@ -302,11 +342,13 @@ class Receiver:
 
     The error of a phase is the DAC output minus the presented sample in offset binary.
     Each selected unary element counts 4096 LSB plus its own error, and the LSB code
-    counts as it stands, so the error holds the dither. Noise is added and the result is
-    rounded and saturated to 12 bits. Element errors and noise are held in 1/256 LSB.
-    A directed channel returns, with the E of each phase, 64 - E for dither sign 0 and
-    E - 64 for dither sign 1, so its dither-decided element gains E in every counted cycle.
-    A phase of a directed channel can also take its E from a Steering.
+    counts as it stands, so the error holds the dither. A channel's DAC can also sit a
+    fixed offset (LSB) above that. Noise is added and the result is rounded and saturated
+    to 12 bits. Element errors and noise are held in 1/256 LSB. A directed channel
+    returns, with the E of each phase, 64 - E for dither sign 0 and E - 64 for dither
+    sign 1, so its dither-decided element gains E in every counted cycle in which the
+    error is usable. A phase of a directed channel can also take its E from a Steering.
+    The words of the channels in left_out are returned with obs_valid low.
 
     A slow receiver takes the OBS_SWITCH words that the specification allows to follow
     a change of obs_chan. For the words of the cycle in which obs_chan changes at the
@@ -315,11 +357,14 @@ class Receiver:
     run sets it. The noise draws are the same as an ideal receiver's.
     """
 
-    def __init__(self, rng, element_errors=None, noise=None, directed=None, switching=None):
+    def __init__(self, rng, element_errors=None, noise=None, directed=None, switching=None,
+                 offsets=None, left_out=()):
         self.rng = rng
         self.element_errors = element_errors or {}
         self.noise = noise or {}
         self.directed = directed or {}
+        self.offsets = offsets or {}
+        self.left_out = set(left_out)
         if switching not in (None, "old", "wrong"):
             raise ValueError(f"unknown switching {switching}")
         self.switching = switching
@@ -351,6 +396,9 @@ class Receiver:
     def observe(self, tile, top=None):
         return self._errors(tile, top, self._draws())
 
+    def measured(self, obs_chan):
+        return obs_chan not in self.left_out
+
     def _draws(self):
         return [self.rng.randint(-1 << 16, 1 << 16) for _ in range(LANES)]
 
@@ -369,7 +417,7 @@ class Receiver:
                     raise ValueError(f"directed error {target} does not fit 12 bits")
             else:
                 errors = self.element_errors.get(c)
-                total = (code - tile.x8[p] - 32768) * LSB_SCALE
+                total = (code - tile.x8[p] - 32768 + self.offsets.get(c, 0)) * LSB_SCALE
                 for i in range(ELEMENTS):
                     if (sel >> i) & 1:
                         total += UNIT_LSB * LSB_SCALE
@@ -409,10 +457,11 @@ class Steering:
         self.visit = -1
         self.copies = 0
 
-    def error(self, tile, p, top):
+    def decided(self, tile, p, top):
+        """The dither-decided element and dither sign of a counted copy, else None."""
         word = tile.cal_copy
         if not word or not (word >> 64) & 1:
-            return 0
+            return None
         starts = [e for e in top.correlator.events if e[0] == "start" and e[2] == tile.tile_id]
         if len(starts) - 1 != self.visit:
             self.visit = len(starts) - 1
@@ -420,17 +469,77 @@ class Steering:
         self.copies += 1
         decided = (word >> (ELEMENTS * p)) & 0x7FFF
         if not decided or self.copies > self.visit_length:
-            return 0
-        i = decided.bit_length() - 1
-        goal = self.goals[min(self.visit, len(self.goals) - 1)]
-        if self.visit in self.pushed and self.copies <= self.push_copies:
-            if (word >> (60 + p)) & 1:
-                goal = self.sums[i] - PUSH
-            else:
-                goal += PUSH
+            return None
+        return decided.bit_length() - 1, (word >> (60 + p)) & 1
+
+    def steer(self, i, goal):
         term = clamp(goal - self.sums[i], NEGATIVE_ERROR, DIRECTED_ERROR)
         self.sums[i] += term
         return term
+
+    def error(self, tile, p, top):
+        found = self.decided(tile, p, top)
+        if found is None:
+            return 0
+        i, d = found
+        goal = self.goals[min(self.visit, len(self.goals) - 1)]
+        if self.visit in self.pushed and self.copies <= self.push_copies:
+            if d:
+                goal = self.sums[i] - PUSH
+            else:
+                goal += PUSH
+        return self.steer(i, goal)
+
+
+# Errors on and next to the usable limits, by the goal of the element's sum and the
+# dither sign. With the sum at -1, one below a weight step, the weight moves if an
+# unusable error with a positive term is counted or a usable one with a negative term
+# is lost. With the sum at 0 the other two kinds move it.
+LIMIT_PROBES = {
+    (-1, 0): (-1920, 2046),
+    (-1, 1): (1919, -2047),
+    (0, 0): (-1919, 2047),
+    (0, 1): (1918, -2048),
+}
+
+
+class LimitProbes(Steering):
+    """Directed errors of one phase that put errors on and next to the usable limits.
+
+    In the probed visit even elements are steered to a sum of -1 and odd ones to 0. In
+    its first probe_copies copies, a cycle whose element sits on its goal returns the next
+    value of LIMIT_PROBES for the goal and the dither sign, usable and unusable in turn,
+    and every other cycle steers. A usable probe moves the sum off the goal, and the
+    rest of the visit steers it back, so a limit that a correlator moves by one leaves a
+    weight one step away from its goal. Every other word gets the E given as other.
+    """
+
+    def __init__(self, probed_visit, other, probe_copies=160, visit_length=256):
+        super().__init__([0], visit_length=visit_length)
+        self.probed_visit = probed_visit
+        self.other = other
+        self.probe_copies = probe_copies
+        self.turns = {key: 0 for key in LIMIT_PROBES}
+
+    @staticmethod
+    def goal(i):
+        return -1 if i % 2 == 0 else 0
+
+    def error(self, tile, p, top):
+        found = self.decided(tile, p, top)
+        if found is None or self.visit != self.probed_visit:
+            return self.other
+        i, d = found
+        goal = self.goal(i)
+        if self.copies > self.probe_copies or self.sums[i] != goal:
+            return self.steer(i, goal)
+        key = (goal, d)
+        err = LIMIT_PROBES[key][self.turns[key] % 2]
+        self.turns[key] += 1
+        self.sums[i] += counted_term(d, err)
+
+        # the receiver turns E back into this error
+        return err + DITHER if d else DITHER - err
 
 
 def random_errors(rng, spread_lsb):
@@ -515,14 +624,14 @@ def simulate(run, mask=True):
         observed = None
         if obs_chan is not None and top.tiles[obs_chan].live is not None:
             observed = run.receiver.word(n, top, obs_chan)
-            pending[n + OBS_DELAY] = observed
+            pending[n + OBS_DELAY] = (observed, run.receiver.measured(obs_chan))
         for monitor in run.monitors:
             monitor(n, top, observed)
 
         rst_n = run.rst_n(n)
         samples = run.samples(n)
-        obs_err = pending.pop(n, None)
-        obs_valid = run.obs_valid(n) if obs_err is not None else 0
+        obs_err, measured = pending.pop(n, (None, False))
+        obs_valid = int(run.obs_valid(n) and measured) if obs_err is not None else 0
         if obs_err is None:
             obs_err = 0
 
@@ -648,8 +757,9 @@ class CopyLog:
             dropped += lost
         return totals, dropped
 
-    def sums(self, after, count):
+    def sums(self, after, count, rule=None):
         """Per element, the terms that the correlator adds over count counted copies."""
+        rule = rule or counted_term
         totals = [0] * WEIGHTS
         for _, word, errors, _ in self.select(after, count):
             for p in range(LANES):
@@ -658,7 +768,7 @@ class CopyLog:
                 for i in range(ELEMENTS):
                     k = ELEMENTS * p + i
                     if (word >> k) & 1:
-                        totals[k] += DITHER + err if d else DITHER - err
+                        totals[k] += rule(d, err)
         return totals
 
 
@@ -1015,24 +1125,47 @@ def core_reset():
     return run
 
 
+SWEEP = 2 * SLOTS
+CLOSING = SWEEP + 1
+FULL_VISIT = 256
+FIRST_COUNTED = 19
+LEFT_OUT_BOUND = 512
+RING_RESET_EDGE = 43
+
+
+def visit_end(start, stop):
+    """Last closing cycle of a visit from cycle start whose counting stops in its cycle stop."""
+    return start + -(-stop // SWEEP) * SWEEP + CLOSING - 1
+
+
+def port_chans(result, first, last):
+    """The values of obs_chan at the port in cycles first to last."""
+    return {line[5] for line in result.core_lines[first - 1:last]}
+
+
 def ring_reset():
-    run = Run("ring_reset", "All channels unmuted with calibration on. The ring reset is "
-              "asserted for two ring cycles during the visit of channel 0, with shifts and "
-              "updates that must be ignored, and the ring is written again from the first "
-              "edge after release.", 1200, 606)
+    run = Run("ring_reset", "The core leaves reset with every channel muted, and the ring then "
+              "unmutes all of them with calibration on. The ring reset is asserted for two "
+              "ring cycles during the visit of channel 0, with shifts and updates that must "
+              "be ignored, and the ring is written again from the first edge after release, "
+              "with channels 0, 1 and 2 unmuted. The receiver returns every word of channel "
+              "1 with obs_valid low, so its visit counts nothing and ends early in its cycle "
+              "512 (step_size 0). Channel 2 and then channel 0 are visited after it.",
+              1620, 606)
     run.ring.write(3, ALL_ON, cal_enable=1)
-    run.release_core(152)
-    run.ring.reset(58, 59)
-    run.ring.poke(58, 1, 1, 0)
-    run.ring.poke(59, 0, 1, 1)
-    run.ring.poke(60, 1, 1, 0)
-    run.ring.poke(61, 1, 0, 1)
-    run.ring.write(62, ALL_ON, cal_enable=1)
+    run.release_core(20)
+    reset_edge = RING_RESET_EDGE
+    run.ring.reset(reset_edge, reset_edge + 1)
+    run.ring.poke(reset_edge, 1, 1, 0)
+    run.ring.poke(reset_edge + 1, 0, 1, 1)
+    run.ring.poke(reset_edge + 2, 1, 1, 0)
+    run.ring.poke(reset_edge + 3, 1, 0, 1)
+    run.ring.write(reset_edge + 4, mutes_except(0, 1, 2), cal_enable=1)
     run.receiver = Receiver(random.Random(6063),
                             {c: random_errors(run.rng, 2.0) for c in range(CHANNELS)},
-                            {c: 128 for c in range(CHANNELS)})
-    run.notes.append(f"ring_rst_n low at ring edges 58 and 59, mutes reach ch_muted in cycle "
-                     f"{update_cycle(58)}")
+                            {c: 128 for c in range(CHANNELS)}, left_out=[1])
+    run.notes.append(f"ring_rst_n low at ring edges {reset_edge} and {reset_edge + 1}, mutes "
+                     f"reach ch_muted in cycle {update_cycle(reset_edge)}")
     log = CopyLog(0)
     run.monitors.append(log)
 
@@ -1043,8 +1176,42 @@ def ring_reset():
             raise AssertionError(f"first visit {first} did not end early")
         if visited[1][1] != 1:
             raise AssertionError("the visit after the ring reset is not of channel 1")
+
+        # The bound ends channel 1's visit in its cycle 512, and the sweep then finishes
+        # its pass and runs the closing pass. The next pick is in the cycle after it.
+        events = result.sim.top.correlator.events
+        start = visited[1][0]
+        early = start + LEFT_OUT_BOUND - 1
+        end = visit_end(start, LEFT_OUT_BOUND)
+        stops = [e for e in events if e[2] == 1 and e[0] in ("early", "full")]
+        if stops != [("early", early, 1, 0)]:
+            raise AssertionError(f"channel 1's visit from cycle {start} does not end early "
+                                 f"in cycle {early} with nothing counted: {stops}")
+        if visited[1][2] != end:
+            raise AssertionError(f"channel 1's closing pass ends in cycle {visited[1][2]}, "
+                                 f"expected {end}")
+        top = result.sim.top
+        if any(top.tiles[1].weights) or any(kept_sums(top.correlator, 1)):
+            raise AssertionError("channel 1 weights or accumulators moved")
+
+        # channel 2 in full, then channel 0
+        second_start = end + SETTLE_CYCLES + 2
+        second = (second_start, 2, visit_end(second_start, FULL_VISIT + FIRST_COUNTED - 1), True)
+        if visited[2] != second:
+            raise AssertionError(f"visit after channel 1 {visited[2]}, expected {second}")
+        restart = second[2] + SETTLE_CYCLES + 2
+        if ("start", restart, 0) not in events:
+            raise AssertionError(f"no visit of channel 0 from cycle {restart}")
+        seen = [port_chans(result, start - SETTLE_CYCLES + 1, end + 2),
+                port_chans(result, end + 3, second[2] + 2),
+                port_chans(result, second[2] + 3, len(result.core_lines))]
+        if seen != [{1}, {2}, {0}]:
+            raise AssertionError(f"obs_chan {seen} in the visits of channels 1, 2 and 0")
         return [early_message(result), expect_early_step(result, 0, log),
-                f"next visit channel 1 from cycle {visited[1][0]}"]
+                f"next visit channel 1 from cycle {start}, nothing counted, ended early in "
+                f"cycle {early} and closed in cycle {end}",
+                f"channel 2 visited in full from cycle {second[0]}, channel 0 from cycle "
+                f"{restart}, obs_chan 1, 2 and 0 in turn"]
 
     run.checks.append(check)
     return run
@@ -1258,7 +1425,7 @@ def weight_step():
               "memory pair 1, is thus counted in every cycle, also in the cycle of each "
               "dump of its word. Channel 0 is visited "
               "with the directed error pattern on every phase, 64 - E for dither sign 0 and "
-              "E - 64 for dither sign 1 with E = 2047, so weight k steps by floor(n_k E / "
+              "E - 64 for dither sign 1 with E = 1982, so weight k steps by floor(n_k E / "
               "2^16) and its accumulator keeps (n_k E) mod 2^16, with n_k the counted cycles "
               "in which element k was dither-decided. Channel 1 is then visited with one "
               "element per phase 1000 or 1500 LSB off.", 8900, 909)
@@ -1353,35 +1520,74 @@ def ring_readback():
     return run
 
 
-SATURATION_TARGETS = [-1983, 2047, -1983, 2047]
+SATURATION_TARGETS = [NEGATIVE_ERROR, DIRECTED_ERROR, NEGATIVE_ERROR, DIRECTED_ERROR]
 SATURATION_SIDES = [-1, 1, -1, 1]
 SATURATION_VISIT = 1024
 SATURATION_MUTE = 90
 SATURATION_EDGE_FROM = 1520
+SATURATION_HIGH_WRITE = 282
+SATURATION_HIGH_MUTE = 320
+HIGH_CHANNEL = 5
+HIGH_OFFSET = 2200
+
+
+def every_term(d, err):
+    """The term of every dither-decided cycle, as counted before the usable test."""
+    return DITHER + err if d else DITHER - err
 
 
 def saturation():
     run = Run("saturation", "All channels unmuted, step_size 2. Samples sit at and near both "
               "ends of the range, so the dither add saturates. Channel 0 rests on segment "
-              "boundaries while it is visited with the directed error pattern, E = -1983 on "
-              "phases 0 and 2 and 2047 on phases 1 and 3. The other channels are then "
+              "boundaries while it is visited with the directed error pattern, E = -1982 on "
+              "phases 0 and 2 and 1982 on phases 1 and 3. The other channels are then "
               "muted, so channel 0 is visited again with the same pattern while its samples "
               "lie within the dither of a boundary where one dither sign puts the LSB code "
               "at 0 or 4095. The nonzero weights drive the code past the ends, and stage 7 "
               "drops the dither-decided element whenever the code of either sign would "
-              "clamp.", 2950, 1111)
-    run.signal = ExtremeSignal(random.Random(11113), 0, 300, SATURATION_EDGE_FROM,
-                               [3, 6, 10, 13], SATURATION_SIDES)
+              "clamp. Once that visit has counted, calibration is turned off, and one shift "
+              "and a second update later it is on again with step_size 0 and channels 0 and "
+              "5 unmuted, so channel 0 shows its new weights. Channel 5 is visited next, and "
+              "channel 0 is muted during that visit, so channel 5 is visited twice. Channel 5 "
+              "has samples near mid-scale, each with a dither-decided element, and a DAC "
+              "2200 LSB high, so every error it returns is saturated at 2047. Such errors "
+              "are not usable, and no weight of channel 5 may move.", 3550, 1111)
+    extreme = ExtremeSignal(random.Random(11113), 0, 300, SATURATION_EDGE_FROM,
+                            [3, 6, 10, 13], SATURATION_SIDES)
     run.ring.write(3, ALL_ON, cal_enable=1, step_size=2)
     run.release_core(152)
     mute_update = run.ring.write(SATURATION_MUTE, mutes_except(0), cal_enable=1, step_size=2)
+
+    # The shift moves tile 3's mute into cal_enable, cal_enable's 0 and step_size's low
+    # bits up into step_size, its bit 3 into tile 4 and tile 4's 0 into tile 5. Tile 0
+    # takes the 0 shifted in.
+    off_update = run.ring.write(SATURATION_HIGH_WRITE, [1, 1, 1, 1, 0, 1, 1, 1],
+                                cal_enable=0, step_size=8)
+    run.ring.poke(off_update + 1, 0, 1, 0)
+    high_update = off_update + 2
+    run.ring.poke(high_update, run.ring.rng.randrange(2), 0, 1)
+    high_from = update_cycle(high_update)
+    high_mute = run.ring.write(SATURATION_HIGH_MUTE, mutes_except(HIGH_CHANNEL), cal_enable=1)
+    run.signal = MidScaleSignal(random.Random(11119), extreme, HIGH_CHANNEL, high_from)
+
     errors = {c: random_errors(run.rng, 2.0) for c in range(CHANNELS)}
-    run.receiver = Receiver(random.Random(11117), errors, {c: 128 for c in range(CHANNELS)},
-                            {0: SATURATION_TARGETS})
+    spread = random.Random(11121)
+    errors[HIGH_CHANNEL] = [spread.choice([-1, 1]) * spread.randint(3, 7) * LSB_SCALE
+                            for _ in range(WEIGHTS)]
+    noise = {c: 128 for c in range(CHANNELS) if c != HIGH_CHANNEL}
+    run.receiver = Receiver(random.Random(11117), errors, noise, {0: SATURATION_TARGETS},
+                            offsets={HIGH_CHANNEL: HIGH_OFFSET})
     log = CopyLog(0)
-    run.monitors.append(log)
+    high_log = CopyLog(HIGH_CHANNEL)
+    run.monitors += [log, high_log]
     run.notes.append(f"channels 1 to 7 muted from cycle {update_cycle(mute_update)}, channel 0 "
                      f"on the LSB edges from cycle {SATURATION_EDGE_FROM}")
+    run.notes.append(f"calibration off, channel 0 muted and channel 4 unmuted from cycle "
+                     f"{update_cycle(off_update)}, calibration on again with step_size 0, "
+                     f"channels 0 and {HIGH_CHANNEL} unmuted and channel 4 muted from cycle "
+                     f"{high_from}, channel 0 muted from cycle {update_cycle(high_mute)}. Channel {HIGH_CHANNEL}'s "
+                     f"element errors are 3 to 7 LSB either way and its DAC sits "
+                     f"{HIGH_OFFSET} LSB high.")
 
     def check(result):
         top = result.sim.top
@@ -1389,6 +1595,11 @@ def saturation():
         visited = visits(result)
         if [v[1] for v in visited[:2]] != [0, 0] or not (visited[0][3] and visited[1][3]):
             raise AssertionError(f"visits {visited}")
+        off = update_cycle(off_update)
+        if not [e[1] for e in events if e[0] == "full"][1] < off < high_from < visited[1][2]:
+            raise AssertionError(f"calibration off in cycle {off} and on in cycle {high_from}, "
+                                 f"not between the end of the count and the end of the "
+                                 f"closing pass in cycle {visited[1][2]}")
 
         # the first visit counts only resting samples and the second only edge samples
         count_end = [e[1] for e in events if e[0] == "full"][0]
@@ -1441,8 +1652,105 @@ def saturation():
                 f"{first_change}",
                 f"LSB clamp on channel 0: {low} times at 0, {high} times at 4095"]
 
-    run.checks.append(check)
+    def check_high(result):
+        visited = visits(result)
+        high = visited[2:4]
+        if [v[1] for v in high] != [HIGH_CHANNEL] * 2 or not all(v[3] for v in high):
+            raise AssertionError(f"visits {visited}")
+        if high[0][0] != visited[1][2] + SETTLE_CYCLES + 2:
+            raise AssertionError(f"channel {HIGH_CHANNEL} visited from cycle {high[0][0]}, not "
+                                 f"right after the closing pass of channel 0")
+        if not high[0][0] < update_cycle(high_mute) < high[0][2]:
+            raise AssertionError(f"channel 0 muted in cycle {update_cycle(high_mute)}, outside "
+                                 f"the first visit of channel {HIGH_CHANNEL}")
+
+        # every counted error saturated, every lane decided
+        decided = 0
+        for visit in high:
+            for _, word, errors, _ in high_log.select(visit[0], FULL_VISIT):
+                decided += bin(word & ((1 << WEIGHTS) - 1)).count("1")
+                found = [sign_extend(errors >> (12 * p), 12) for p in range(LANES)]
+                if found != [2047] * LANES:
+                    raise AssertionError(f"channel {HIGH_CHANNEL} returned errors {found}")
+        if decided != 2 * FULL_VISIT * LANES:
+            raise AssertionError(f"{decided} dither-decided elements in the counted cycles of "
+                                 f"channel {HIGH_CHANNEL}")
+
+        states = [state for state in result.landed if state.channel == HIGH_CHANNEL]
+        for state in states:
+            expect_steps(state, [0] * WEIGHTS, "S")
+        top = result.sim.top
+        if any(top.tiles[HIGH_CHANNEL].weights) or any(kept_sums(top.correlator, HIGH_CHANNEL)):
+            raise AssertionError(f"channel {HIGH_CHANNEL} weights or accumulators moved")
+
+        # counted as they were before the usable test, the errors would move the weights
+        before = [0] * WEIGHTS
+        moved = []
+        for visit in high:
+            terms = high_log.sums(visit[0], FULL_VISIT, every_term)
+            before = [a + b for a, b in zip(before, terms)]
+            moved.append(sum(1 for total in before if total >> 16))
+        if not all(moved):
+            raise AssertionError(f"counting every error would move {moved} weights")
+        return [f"channel {HIGH_CHANNEL}: two full visits, every counted error 2047 with a "
+                f"dither-decided element on every lane, every weight and word 0 after both",
+                f"channel {HIGH_CHANNEL}: counting every error would move {moved[0]} weights "
+                f"in the first visit and {moved[1]} after the second"]
+
+    run.checks += [check, check_high]
     return run
+
+
+def moved_limit(d, side, outward):
+    """A usable test with one limit moved by one, outward or inward."""
+    bounds = {sign: list(limits) for sign, limits in USABLE_LIMITS.items()}
+    bounds[d][side] += 1 if outward == (side == 1) else -1
+
+    def usable(dither, err):
+        low, high = bounds[dither]
+        return low <= err <= high
+
+    return usable
+
+
+def expect_limit_probes(result, log, start, steps, builder):
+    """Lane 0 of a LimitProbes visit: every probe counted, and every moved limit seen.
+
+    The weights must sit on their goals. Each limit is then moved by one in the model,
+    outward and inward, and the run must give another dac_elem each time.
+    """
+    found = {}
+    for _, word, errors, _ in log.select(start, FULL_VISIT):
+        if word & 0x7FFF:
+            err = sign_extend(errors, 12)
+            key = ((word >> 60) & 1, err)
+            found[key] = found.get(key, 0) + 1
+    counts = [found.get((d, err), 0) for (_, d), values in LIMIT_PROBES.items()
+              for err in values]
+    if min(counts) < 2:
+        raise AssertionError(f"limit probes counted {counts} times")
+    goals = [LimitProbes.goal(i) for i in range(ELEMENTS)]
+    if steps != goals:
+        raise AssertionError(f"lane 0 weights {steps}, goals {goals}")
+
+    changes = []
+    saved = correlator.usable
+    for d in (0, 1):
+        for side in (0, 1):
+            for outward in (True, False):
+                correlator.usable = moved_limit(d, side, outward)
+                try:
+                    moved = simulate(builder())
+                finally:
+                    correlator.usable = saved
+                changes.append(next((n for n, (a, b) in enumerate(
+                    zip(result.core_lines, moved.core_lines), 1) if a[4] != b[4]), None))
+    if None in changes:
+        raise AssertionError(f"dac_elem first differs in cycles {changes} with a limit moved")
+    return (f"channel {log.channel} lane 0: every probe counted {min(counts)} to "
+            f"{max(counts)} times, weights on their goals; with a limit moved by one, "
+            f"outward or inward, dac_elem first differs in cycles "
+            f"{', '.join(str(n) for n in changes)}")
 
 
 SWITCH_REST_FROM = 800
@@ -1459,7 +1767,9 @@ def switch():
               "2 and 3 are muted, so the next visit wraps around from channel 5 to channel "
               "2, and the visit after it, with channel 2 as the last one visited, goes to "
               "channel 3. Errors are injected on channel 3 as well, and channel 2 must stay "
-              "at 0 like channel 5.", 2800, 1212)
+              "at 0 like channel 5. In the second visit of channel 4 the errors of lane 0 "
+              "include every value on and next to the usable limits, and only the usable "
+              "ones may move its accumulators.", 2800, 1212)
     lanes = {
         (4, 0): [(1, BOTTOM), (SWITCH_REST_FROM, [boundary_sample(6)])],
         (4, 2): [(1, [SWITCH_EDGE])],
@@ -1474,8 +1784,9 @@ def switch():
     wrap_update = run.ring.write(198, mutes_except(2, 3), cal_enable=1)
     steered = Steering([-1], pushed=[1])
     held = Steering([-1])
+    probes = LimitProbes(1, NEGATIVE_ERROR)
     run.receiver = Receiver(random.Random(12123), {}, {},
-                            {4: [NEGATIVE_ERROR, NEGATIVE_ERROR, steered, NEGATIVE_ERROR],
+                            {4: [probes, NEGATIVE_ERROR, steered, NEGATIVE_ERROR],
                              3: [held, NEGATIVE_ERROR, NEGATIVE_ERROR, NEGATIVE_ERROR]},
                             switching="old")
     unmute_cycle = update_cycle(unmute_update)
@@ -1493,6 +1804,13 @@ def switch():
                      f"sign 1 cycle that the mask wrongly drops leaves a weight one step "
                      f"higher. Channel 3 lanes 0 and 3 rest on boundaries, and lane 0 is "
                      f"steered to -1.")
+    run.notes.append("In the second visit of channel 4 the even elements of lane 0 are "
+                     "steered to -1 and the odd ones to 0. In the first 160 counted cycles, "
+                     "each decided cycle of an element on its goal returns a probe, in turn one "
+                     "just outside a usable limit and one on a limit: -1920 and 2046 (dither "
+                     "sign 0) and 1919 and -2047 (sign 1) for the goal -1, -1919 and 2047 "
+                     "(sign 0) and 1918 and -2048 (sign 1) for the goal 0. A limit moved by "
+                     "one leaves a weight off its goal.")
     log4 = CopyLog(4)
     log3 = CopyLog(3)
     run.monitors += [log4, log3]
@@ -1533,6 +1851,7 @@ def switch():
             raise AssertionError(f"channel 4 lane 2 weights {lane}")
         pushes = sum(1 for _, word, _, _ in log4.select(visited[2][0], steered.push_copies)
                      if (word >> (2 * ELEMENTS)) & 0x7FFF and (word >> 62) & 1)
+        limits = expect_limit_probes(result, log4, visited[2][0], steps[:ELEMENTS], switch)
 
         sums = log3.sums(visited[5][0], 256)
         state = [s for s in result.landed if s.channel == 3][0]
@@ -1546,7 +1865,7 @@ def switch():
                 "channels 2 and 5: weights and accumulators all 0",
                 f"visits wrap from channel 5 to 2 and go on to 3 in cycle {visited[5][0]}",
                 f"channel 4: every weight and word as its counted sums give, lane 2 at -1 "
-                f"after {pushes} pushed cycles",
+                f"after {pushes} pushed cycles", limits,
                 f"channel 3: every weight and word as its counted sums give, {moved} "
                 f"weights moved"]
 

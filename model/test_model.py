@@ -15,8 +15,8 @@ from dem_model import Simulation  # noqa: E402
 from ring import Ring, write_sequence  # noqa: E402
 from scenarios import Receiver  # noqa: E402
 
-DIRECTED_ERROR = 2047
-NEGATIVE_ERROR = -1983
+DIRECTED_ERROR = 1982
+NEGATIVE_ERROR = -1982
 STEP_SIZE = 4
 BOUNDARY_SEGMENTS = [4, 7, 9, 12]
 STEERED_CHANNELS = (1, 2)
@@ -43,15 +43,16 @@ def boundary_copies(tile_id):
         yield word
 
 
-def run_directed_visit(targets, mute_after=None, mute_cycles=None, copies=None):
+def run_directed_visit(targets, mute_after=None, mute_cycles=None, copies=None, error=None):
     """Correlator alone: clear, then one visit of channel 0 at step_size 4.
 
     The aligned inputs are the copies of lanes resting on segment boundaries, or those
     that copies yields, and phase p returns 64 - targets[p] for dither sign 0 and
-    targets[p] - 64 for dither sign 1. With mute_after, channel 0 mutes once that many
-    cycles are counted, which ends the visit early, and with mute_cycles it is unmuted
-    again after that many cycles. Returns the weights, the kept accumulators, per element
-    the number of counted cycles in which it was dither-decided, and the complete counts.
+    targets[p] - 64 for dither sign 1, or error with either sign if it is given. With
+    mute_after, channel 0 mutes once that many cycles are counted, which ends the visit
+    early, and with mute_cycles it is unmuted again after that many cycles. Returns the
+    weights, the kept accumulators, per element the number of counted cycles in which it
+    was dither-decided, and the complete counts.
     """
     unit = correlator.Correlator()
     unit.clock(0, 0, 0, [1] * 8, 0, [0] * 4, 0)
@@ -68,7 +69,9 @@ def run_directed_visit(targets, mute_after=None, mute_cycles=None, copies=None):
         dither = (cal_word >> 60) & 0xF
         errors = []
         for p in range(tile.LANES):
-            if (dither >> p) & 1:
+            if error is not None:
+                errors.append(error)
+            elif (dither >> p) & 1:
                 errors.append(targets[p] - correlator.DITHER)
             else:
                 errors.append(correlator.DITHER - targets[p])
@@ -89,6 +92,28 @@ def run_directed_visit(targets, mute_after=None, mute_cycles=None, copies=None):
         kept.append(unit.acc[pair].words[address])
     counted = [event[3] for event in unit.events if event[0] == "full"]
     return weights, kept, decided_counts, counted
+
+
+def run_bounded_visit(step_size, valid_cycles):
+    """Correlator alone: clear, then one visit of channel 0 that counts only in the given
+    visit cycles (the first is cycle 1). Returns the events from the visit's start on,
+    with cycles counted from it."""
+    unit = correlator.Correlator()
+    unit.clock(0, 0, 0, [1] * 8, 0, [0] * 4, 0)
+    for _ in range(correlator.WORDS):
+        unit.clock(1, 0, 0, [1] * 8, 0, [0] * 4, 0)
+
+    copies = boundary_copies(0)
+    start = None
+    while not any(event[0] == "end" for event in unit.events):
+        starts = [event[1] for event in unit.events if event[0] == "start"]
+        if starts:
+            start = starts[0]
+        cycle = unit.cycle_number + 1
+        valid = int(start is not None and cycle - start + 1 in valid_cycles)
+        unit.clock(1, 1, step_size, [0] + [1] * 7, valid, [64] * 4, next(copies))
+    return [(event[0], event[1] - start + 1) + event[2:]
+            for event in unit.events if event[0] != "pick"]
 
 
 def switching_run(switching):
@@ -336,7 +361,7 @@ class ReceiverDither(unittest.TestCase):
 class TimeConstant(unittest.TestCase):
     def test_worked_example(self):
         total = correlator.dump_sum(0, 273 * DIRECTED_ERROR)
-        self.assertEqual(correlator.weight_step(total, 0), (8, 34543))
+        self.assertEqual(correlator.weight_step(total, 0), (8, 16798))
 
     def test_one_visit_step(self):
         targets = [DIRECTED_ERROR] * tile.LANES
@@ -407,6 +432,88 @@ class TimeConstant(unittest.TestCase):
             self.assertEqual(weights[k], total >> 16, f"element {k}")
             self.assertEqual(kept[k], total % (1 << 16), f"element {k}")
         self.assertTrue(all(w < 0 for w in weights))
+
+
+class UsableErrors(unittest.TestCase):
+    LIMITS = {0: (-1919, 2046), 1: (-2047, 1918)}
+
+    def test_limits(self):
+        for d, (low, high) in self.LIMITS.items():
+            self.assertTrue(correlator.usable(d, low), f"d = {d}, {low}")
+            self.assertTrue(correlator.usable(d, high), f"d = {d}, {high}")
+            self.assertFalse(correlator.usable(d, low - 1), f"d = {d}, {low - 1}")
+            self.assertFalse(correlator.usable(d, high + 1), f"d = {d}, {high + 1}")
+
+    def test_terms_at_limits(self):
+        self.assertEqual(correlator.term(1, 0, -1919), 1983)
+        self.assertEqual(correlator.term(1, 0, 2046), -1982)
+        self.assertEqual(correlator.term(1, 1, -2047), -1983)
+        self.assertEqual(correlator.term(1, 1, 1918), 1982)
+        for d, err in ((0, -1920), (0, 2047), (1, -2048), (1, 1919)):
+            self.assertEqual(correlator.term(1, d, err), 0, f"d = {d}, {err}")
+        for d, err in ((0, -1919), (1, 1918), (0, 64), (1, -64)):
+            self.assertEqual(correlator.term(0, d, err), 0, f"d = {d}, {err}")
+
+    def test_both_signs_strictly_inside(self):
+        # the other dither sign's error lies 128 LSB lower for d = 0 and higher for d = 1
+        for d in (0, 1):
+            for err in range(-2048, 2048):
+                other = err + 128 if d else err - 128
+                inside = -2048 < err < 2047 and -2048 < other < 2047
+                self.assertEqual(correlator.usable(d, err), inside, f"d = {d}, {err}")
+                self.assertEqual(scenarios.usable_error(d, err), inside, f"d = {d}, {err}")
+                low, high = scenarios.USABLE_LIMITS[d]
+                self.assertEqual(low <= err <= high, inside, f"d = {d}, {err}")
+
+    def test_directed_pattern_usable(self):
+        # E reaches the largest magnitude for which both signs' errors stay usable
+        for e in (DIRECTED_ERROR, NEGATIVE_ERROR):
+            self.assertTrue(correlator.usable(0, correlator.DITHER - e))
+            self.assertTrue(correlator.usable(1, e - correlator.DITHER))
+        self.assertFalse(correlator.usable(0, correlator.DITHER - (NEGATIVE_ERROR - 1)))
+        self.assertFalse(correlator.usable(1, DIRECTED_ERROR + 1 - correlator.DITHER))
+
+    def test_saturated_visit_moves_nothing(self):
+        weights, kept, decided_counts, counted = run_directed_visit(None, error=2047)
+        self.assertEqual(counted, [1 << (8 + STEP_SIZE)])
+        self.assertGreater(min(decided_counts), 0)
+        self.assertEqual(weights, [0] * tile.WEIGHTS)
+        self.assertEqual(kept, [0] * tile.WEIGHTS)
+
+        # counted anyway, the same errors move the weights
+        original = correlator.usable
+        correlator.usable = lambda dither, err: True
+        try:
+            weights = run_directed_visit(None, error=2047)[0]
+        finally:
+            correlator.usable = original
+        self.assertTrue(any(weights))
+
+
+class VisitBound(unittest.TestCase):
+    def test_nothing_counted_ends_in_cycle_512(self):
+        events = run_bounded_visit(0, set())
+        self.assertEqual(events, [("start", 1, 0), ("early", 512, 0, 0), ("end", 601, 0, 0)])
+
+    def test_bound_follows_step_size(self):
+        # cycle 1024 lies in the pass of cycles 1021 to 1080, so the closing pass ends in 1141
+        events = run_bounded_visit(1, set())
+        self.assertEqual(events, [("start", 1, 0), ("early", 1024, 0, 0), ("end", 1141, 0, 0)])
+
+    def test_count_completing_in_cycle_511_is_full(self):
+        events = run_bounded_visit(0, set(range(256, 512)))
+        self.assertEqual(events[:2], [("start", 1, 0), ("full", 511, 0, 256)])
+        self.assertEqual(events[2][:2], ("end", 601))
+
+    def test_count_due_in_cycle_512_ends_early(self):
+        # the cycle of the bound is not counted, so the count stays one short
+        events = run_bounded_visit(0, set(range(257, 513)))
+        self.assertEqual(events, [("start", 1, 0), ("early", 512, 0, 255), ("end", 601, 0, 0)])
+
+    def test_full_visit_is_not_cut(self):
+        events = run_bounded_visit(0, set(range(1, 600)))
+        self.assertEqual(events[:2], [("start", 1, 0), ("full", 256, 0, 256)])
+        self.assertEqual(events[2][:2], ("end", 361))
 
 
 class SlowReceiver(unittest.TestCase):
