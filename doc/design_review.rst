@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Each finding
-below was shown with a failing case, and the fix is now part of the specification. The
+The plan was reviewed before design work against the requirements alone, and R19 and
+R20 were found later at the ports. Each finding below was shown with a failing case, and
+the fix is now part of the specification. The
 last column names the bench run (``+test=NAME``) or flow step that covers it. A bench
 run compares every output bit in every cycle with the reference model.
 
@@ -170,6 +171,27 @@ run compares every output bit in every cycle with the reference model.
        is 32 cycles after the change.
      - ``switch`` (receiver returning the old channel's errors through every switch);
        model self-test with shortened settling
+   * - R19
+     - Found from the ports after the first layouts. A DAC 2,200 LSB high makes every
+       error +2047 after the receiver's saturation. The terms 64 − err and 64 + err
+       then no longer remove the dither and average +64, so every weight of the
+       channel climbs visit after visit.
+     - serious
+     - An error counts only when it and the other dither sign's error, 128 LSB away,
+       lie strictly inside the 12-bit limits, a test that is the same for both signs
+       once the dither is removed.
+     - ``saturation`` (two visits with a DAC 2,200 LSB high); ``switch`` (errors on and
+       next to each limit); model self-test
+   * - R20
+     - Found from the ports after the first layouts. Channels 0, 1 and 2 are unmuted
+       and the receiver returns every word of channel 1 with ``obs_valid`` low. The
+       visit of channel 1 never completes its count, and channels 0 and 2 are never
+       visited again.
+     - serious
+     - A visit still counting in its cycle 2^(9 + ``step_size``) ends early there, as
+       for a mute.
+     - ``ring_reset`` (channel 1 left out after the ring reset); model self-test of
+       the bound
 
 The review also worked through cases that showed no fault: the shaper states stay
 within ±15 and sum to zero, the latency is 8 stages, each accumulator word is written

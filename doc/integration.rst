@@ -162,10 +162,12 @@ of declaring the two clocks exclusive.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released on the clock of
-their domain. Datapath registers and ring segments reset synchronously, so ``clk`` must
-run while ``rst_n`` is low and ``ring_clk`` while ``ring_rst_n`` is low. The clock
-gates are forced open during a core reset, so muted tiles are reset too.
+Both resets are active low, asserted asynchronously and released on the clock of their
+domain. Datapath registers and ring segments reset synchronously, so ``clk`` must run
+while ``rst_n`` is low and ``ring_clk`` while ``ring_rst_n`` is low. At other times
+``ring_clk`` may stop between ring operations, and every ring value is kept while it is
+stopped. The clock gates are forced open during a core reset, so muted tiles are reset
+too.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +187,8 @@ gates are forced open during a core reset, so muted tiles are reset too.
        after release reaches it.
      - the ring, and so ``mute``, ``cal_enable`` and ``step_size``
    * - ``ring_rst_n``
-     - Two flops on ``ring_clk``.
+     - Two flops on ``ring_clk``. The third ``ring_clk`` edge after ``ring_rst_n``
+       rises is the first that shifts or updates.
      - Resets the ring segments. Each channel is muted and drives mid-scale once its
        pipeline has drained, calibration stops, and a visit in progress ends early
        through the normal path.
@@ -252,12 +255,20 @@ presented on ``sample_data`` for that word, eight cycles before the word left. I
 DAC LSB, two's complement and saturated to 12 bits. The error therefore holds the
 ±64 LSB of dither, which the correlator removes. For example, with an ideal DAC, all
 weights at zero and a sample away from full scale, the error is +64 for a phase whose
-dither sign was 0 and −64 for sign 1.
+dither sign was 0 and −64 for sign 1. The correlator uses an error only when it and the
+error of the other dither sign, 128 LSB away, lie strictly inside the 12-bit limits
+(−1,919 to 2,046 for sign 0, −2,047 to 1,918 for sign 1), so a saturated error moves no
+weight, and a DAC whose errors stay beyond about ±1,983 LSB is not calibrated.
 
 A cycle with ``obs_valid`` low is not counted, so the receiver can leave out words that
-it cannot measure. ``obs_chan`` changes only in the second cycle of a visit's settling,
-29 cycles before the visit's first cycle, and the correlator itself keeps errors
-from being paired with another channel's selections across a switch or an unmute.
+it cannot measure. A visit that has not counted its 2^(8 + ``step_size``) cycles by its
+cycle 2^(9 + ``step_size``) ends early there, as for a mute: leaving out more than about
+half of a channel's words shortens its visits, and when all of them are left out, each
+of its visits ends in that cycle while the other channels are still visited in turn.
+``obs_chan`` changes only in the second cycle of a visit's settling, 29 cycles before
+the visit's first cycle, and at a core reset, which sets it to 0. The correlator itself
+keeps errors from being paired with another channel's selections across a switch or an
+unmute.
 
 The receiver may take up to ``OBS_SWITCH`` = 32 cycles to follow a change. When
 ``obs_chan`` changes in cycle *n*, the errors returned for the words of cycles *n* to
@@ -309,11 +320,12 @@ A write and a read-back go as follows:
 sets it. A change while calibration runs takes effect at the next start. A written
 ``mute`` reaches the core domain two to three ``clk`` cycles after the update edge.
 
-For example, to run calibration on channels 0 and 1 with ``step_size`` 4 and the
-other channels muted, we shift in 1, 1, 1, 1, 0, 1, 0, 0, 1, 1, 1, 0, 0 and update.
-Each visit then counts 4,096 cycles and is followed by a closing pass of 61 cycles. To
-change ``step_size`` later, one update writes ``cal_enable`` 0, which ends the visit in
-progress early, and a second update writes ``cal_enable`` 1 with the new value.
+For example, to run calibration on channels 0 and 1 with ``step_size`` 4 and the other
+channels muted, we shift in 1, 1, 1, 1, 0, 1, 0, 0, 1, 1, 1, 0, 0 and update. Each visit
+then counts 4,096 cycles, finishes its 60-cycle sweep pass and is followed by a closing
+pass of 61 cycles. To change ``step_size`` later, one update writes ``cal_enable`` 0,
+which ends the visit in progress early, and a second update writes ``cal_enable`` 1 with
+the new value.
 
 Scan
 ----

@@ -24,7 +24,7 @@ port               dir  width  clock         edge         function
 ``dac_elem``       out  864    ``clk``       south        element controls; channel *c* under tile *c*
 ``obs_err``        in   48     ``clk``       west         observation errors, one per phase, DAC LSB
 ``obs_valid``      in   1      ``clk``       west         ``obs_err`` holds errors
-``obs_chan``       out  3      ``clk``       west         channel under observation
+``obs_chan``       out  3      ``clk``       west         channel under observation, reset 0
 ``ring_clk``       in   1                    west         register ring clock, 10 ns, asynchronous
 ``ring_rst_n``     in   1      async         west         ring reset, active low
 ``ring_si``        in   1      ``ring_clk``  west         ring serial input
@@ -60,15 +60,19 @@ Dither moves the offset-binary value by ±64 before the split.
 Observation and calibration
 ---------------------------
 
-``obs_chan`` names the channel under observation. The receiver must return, in cycle
-*n* + 12, the four errors of the word that channel ``obs_chan`` (*n*) drove on
-``dac_elem`` in cycle *n*, with ``obs_valid`` set. A cycle with ``obs_valid`` low is not
-counted. An error is the DAC's output minus the sample that was presented on
-``sample_data`` for that word, in DAC LSB, saturated to 12 bits. It therefore includes
-the ±64 LSB of dither, which the correlator removes. ``obs_chan`` changes only in the
-second cycle of a visit's settling, 29 cycles before the visit's first cycle. The correlator counts an error
-only when the word it belongs to carries a valid calibration copy of the visited
-channel, so a channel switch or an unmute never pairs an error with stale selections.
+``obs_chan`` names the channel under observation. The receiver must return, in cycle *n*
++ 12, the four errors of the word that channel ``obs_chan`` (*n*) drove on ``dac_elem``
+in cycle *n*, with ``obs_valid`` set. A cycle with ``obs_valid`` low is not counted. An
+error is the DAC's output minus the sample that was presented on ``sample_data`` for
+that word, in DAC LSB, saturated to 12 bits. It therefore includes the ±64 LSB of
+dither, which the correlator removes. The correlator uses an error only when it and the
+error of the other dither sign, 128 LSB away, lie strictly inside the 12-bit limits:
+−1,919 to 2,046 for dither sign 0 and −2,047 to 1,918 for sign 1. A saturated error
+therefore moves no weight. ``obs_chan`` changes only in the second cycle of a visit's
+settling, 29 cycles before the visit's first cycle, and at a core reset. The correlator
+counts an error only when the word it belongs to carries a valid calibration copy of the
+visited channel, so a channel switch or an unmute never pairs an error with stale
+selections.
 
 The receiver may take up to ``OBS_SWITCH`` = 32 cycles to follow ``obs_chan``. When
 ``obs_chan`` changes in cycle *n*, the errors returned for the words of cycles *n* to
@@ -76,10 +80,14 @@ The receiver may take up to ``OBS_SWITCH`` = 32 cycles to follow ``obs_chan``. W
 ``obs_valid`` set or not; from the word of cycle *n* + 32 on they must belong to the new
 channel. The first word that a visit can count is that of cycle *n* + 32.
 
-A visit of channel *c* follows 30 settling cycles, counts 2^(8 + ``step_size``) cycles and is followed by a closing
-pass of 61 cycles that writes the channel's 60 weights. The first visit after
-calibration starts is of the lowest unmuted channel after the last one visited. Visits
-skip muted channels.
+A visit of channel *c* follows 30 settling cycles and counts 2^(8 + ``step_size``)
+cycles, or ends early at a mute of *c*, when calibration stops, or in its cycle 2^(9 +
+``step_size``) if it is still counting then. It then finishes its 60-cycle sweep pass
+and is followed by a closing pass of 61 cycles that writes the channel's 60 weights. A
+receiver that leaves out words therefore shortens the visit, and one that leaves out
+every word of a channel still lets the other channels be visited in turn. The first
+visit after calibration starts is of the lowest unmuted channel after the last one
+visited. Visits skip muted channels.
 
 Register ring
 -------------
@@ -123,6 +131,8 @@ sweep and closing pass on one memory word         never: the closing pass is the
 memory clearing and a visit                       never: visits start only after the 256 clearing cycles
 core reset during a visit                         the visit is lost; weights and memories restart from zero
 mute of the visited channel during counting       early end: the closing pass steps the weights by the shorter sum
+visit still counting in its cycle                 early end, as for a mute
+2^(9 + ``step_size``)
 mute of the visited channel in the closing pass   the pass completes; the tile's weights are written while muted
 ring update of ``cal_enable`` to 0 during         early end, as for a mute
 counting

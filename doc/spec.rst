@@ -5,9 +5,11 @@ Licorice-DEM is the element encoder for the eight transmit DACs of a direct-RF
 transceiver. Every cycle of the 900 MHz core clock each channel takes four 16-bit
 samples from the digital upconverter and turns each of them into 27 element controls
 for its DAC core: 15 unary elements for the top four bits and 12 binary elements for
-the rest. Both segments are mismatch-shaped. A correlator at the top level estimates
-the error of every unary element from the observation receiver and feeds a correction
-back into each channel's binary segment.
+the rest. A first-order vector shaper chooses the unary elements against their
+mismatch. The 12 binary elements take the bits of the corrected code, and a first-order
+loop there shapes the rounding of the weight correction. A correlator at the top level
+estimates the error of every unary element from the observation receiver and feeds a
+correction back into each channel's binary segment.
 
 The block is hardened on ASAP7 as eight copies of one channel tile (``dem_tile``,
 instances ``u_tile0`` to ``u_tile7``) under a top level (``dem_top``). Port tables and
@@ -207,9 +209,9 @@ the pipeline is still filling, in the first cycles after a core reset or an unmu
 therefore stops the gate only once the last valid sample has reached ``dac_elem``: no
 valid sample is held in a stopped lane and released at the next unmute. The feeder stops
 marking samples in the cycle after ``ch_muted`` rises, and the enable holds on
-``not ch_muted`` until then. Through the ring a mute can follow an unmute no sooner than
-two ``ring_clk`` edges later (a shift and a second update), about 18 cycles; after a
-core reset it can arrive in any cycle.
+``not ch_muted`` until then. Through the ring a mute can follow an unmute at the next
+``ring_clk`` edge after the unmute's update, about 9 cycles later, since a ring reset
+mutes every channel at that edge. After a core reset it can arrive in any cycle.
 Lane states, LFSRs, residues and weights hold while muted. The gate never changes what
 the tile computes, since no register in a stopped lane would have changed anyway.
 With ``scan_en`` low the lane clock of a muted tile has no rising edge from the tenth
@@ -263,16 +265,32 @@ A cycle *t* is counted when the visit is counting, the aligned ``obs_valid`` is 
 the aligned ``cal_valid`` is set, and no early end is seen in *t* (below). In a
 counted cycle each of the 60 elements gets the term
 
-  term_k = 0 if ``cal_sel`` [*k*] is 0, else 64 − err_p if d_p = 0, else 64 + err_p
+  term_k = 0 if ``cal_sel`` [*k*] is 0 or err_p is not usable, else 64 − err_p if
+  d_p = 0, else 64 + err_p
 
 where *p* is the element's phase and err_p the aligned error of that phase. Only the
 dither-decided element of each lane moves. The receiver measures the error against the
 sample that was presented, which it knows, not against the dithered one, so the error
-holds the dither itself (+64 for *d* = 0, −64 for *d* = 1, exactly, since a sample with
-a dither-decided element never saturates in the dither add). The constant 64 removes it.
-The sign makes the loop negative feedback (see the time constant below). A term is at
-most 2,112, so sixty cycles fit the 18-bit running accumulator. Each element has an
-18-bit running accumulator *a_k*. At the end of a counted cycle *a_k* += term_k,
+holds the dither itself, +64 for *d* = 0 and −64 for *d* = 1. A sample with a
+dither-decided element never saturates in the dither add, but the receiver saturates
+the error to 12 bits, and a saturated error has lost the dither. The constant 64
+removes the dither. The sign makes the loop negative feedback (see the time constant
+below).
+
+An error is usable when it and the error that the other dither sign would give, 128 LSB
+lower for *d* = 0 and 128 LSB higher for *d* = 1, both lie strictly inside the 12-bit
+limits: −1,919 to 2,046 for *d* = 0 and −2,047 to 1,918 for *d* = 1. On the error
+with the dither removed, err_p − 64 or err_p + 64, the range is −1,983 to 1,982 for both
+signs, so the test drops a saturated error without a bias of its own, as stage 7 does for
+the clamp, except in one respect. The element's own error ε_k (see Time constant) enters
+only the error of *d* = 0, which the 128 LSB leave out. A cycle whose error with the
+dither removed lies closer to a limit than the size of ε_k is therefore dropped for one
+dither sign only, and such cycles pull the weight toward a larger error. The loop still
+converges while the decided cycles within one LSB of either limit are fewer than one in
+1,983 of those inside the range. A term is at most 1,983 in magnitude, so sixty cycles
+fit the 18-bit running accumulator.
+
+Each element has an 18-bit running accumulator *a_k*. At the end of a counted cycle *a_k* += term_k,
 except in the element's dump cycle, where *a_k* restarts from term_k, or from 0 if
 the cycle is not counted.
 
@@ -317,7 +335,7 @@ After a core reset the correlator clears all four memories, writing zero to addr
 some channel is unmuted, it picks the first unmuted channel after the last one visited
 (cyclically, starting with channel 0 after reset), and settling starts in the next
 cycle. ``obs_chan`` shows the channel from the second settling cycle onwards and keeps
-it until the next settling starts. After 30 settling cycles the visit starts with
+it until the next settling starts or a core reset sets it to 0. After 30 settling cycles the visit starts with
 *sc* = 0, a count of 0, and counting on. Settling is the same when the channel picked is
 the one visited last. It is never cut short, and the mute and calibration are not
 looked at while it runs. The visit starts in any case and ends early in its first
@@ -332,7 +350,10 @@ at the port in cycle *s* + 2, the first word that can be counted is that of cycl
 *s* + 34, ``OBS_SWITCH`` cycles after the change.
 
 The visit counts 2^(8 + ``step_size``) cycles. In the counted cycle that completes the
-count, counting stops. The sweep continues to the end of its
+count, counting stops. With every word counted from the first that can be, that is the
+visit's cycle 2^(8 + ``step_size``) + 18, the visit's first cycle being cycle 1; a visit
+that has not completed its count by its cycle 2^(9 + ``step_size``) ends early there (see
+Early end). The sweep continues to the end of its
 pass, and the next pass, starting at *sc* = 0, is the closing pass. In the closing pass
 each element's write cycle also performs the weight step:
 
@@ -359,7 +380,11 @@ Early end
 ~~~~~~~~~
 
 A counting visit ends early in the first cycle in which its channel's ``ch_muted`` is
-set or calibration no longer runs. That cycle is not counted and counting stops. A ring
+set or calibration no longer runs, or in its cycle 2^(9 + ``step_size``) if it is still
+counting then. That cycle is not counted and counting stops. The last bound holds a
+visit to at most 2^(9 + ``step_size``) cycles of counting when the receiver leaves out
+words, so that a channel whose words it never measures cannot hold the correlator; the
+other unmuted channels are still visited in turn. A ring
 reset mutes every channel and stops calibration, so it ends a visit by the same path.
 A core reset instead clears the correlator, the memories and the weights.
 The sweep finishes its pass, and the closing pass then performs the weight step exactly
@@ -377,7 +402,9 @@ further registers. Calibration runs while the last of these is set. ``step_size`
 crosses through its own two-flop synchronizers and is loaded into the visit-length
 register in the cycle in which calibration starts, when every bit has long settled.
 ``step_size`` must therefore be written while calibration is off or in the same ring
-update that enables it. A later change takes effect at the next start.
+update that enables it. A later change takes effect at the next start. A core reset
+counts as a start: with ``cal_enable`` set, calibration starts again once the memories
+are cleared and loads ``step_size`` as the ring holds it.
 
 Time constant
 ~~~~~~~~~~~~~
@@ -387,8 +414,9 @@ cycles in which it is its lane's dither-decided element. In such a cycle the two
 dither signs give the same selection apart from element *k*, and the dither sign is
 independent of the shaper state. The error with *d* = 0 holds ε_k on top of what it
 would hold with *d* = 1, so the other elements' errors cancel on average and a visit of
-*N* counted cycles accumulates about −½ P_k *N* ε_k. Each element is thus corrected by
-its own error alone. The step is the accumulator over 2^16 in weight units, that is
+*N* counted cycles accumulates about −½ P_k *N* ε_k, where the errors are usable (see
+Running accumulators). Each element is thus corrected, on average, by its own error
+alone; a cycle whose error is not usable adds nothing. The step is the accumulator over 2^16 in weight units, that is
 over 2^24 in LSB, so ε_k shrinks by a factor of (1 − ½ P_k *N* / 2^24) per visit and
 the time constant is 2^25 / P_k observed cycles. For a signal resting on a segment
 boundary the dither decides an element in every cycle and the shaper rotates it over
@@ -403,14 +431,15 @@ run, showed the residual error growing by a factor of about 1.2 per visit for si
 resting on segment boundaries. The rule above replaced it.
 
 One visit can be checked exactly. If the receiver returns err_p = 64 − *E* for
-*d_p* = 0 and *E* − 64 for *d_p* = 1, every counted cycle in which element *k* is
-dither-decided adds *E* to its accumulator. A full visit with *n_k* such cycles,
+*d_p* = 0 and *E* − 64 for *d_p* = 1, with −1,982 ≤ *E* ≤ 1,982 so that both are
+usable, every counted cycle in which element *k* is dither-decided adds *E* to its
+accumulator. A full visit with *n_k* such cycles,
 starting from an empty accumulator, steps *w_k* by floor(*n_k* *E* / 2^16) and leaves
 (*n_k* *E*) mod 2^16 in the accumulator. For a signal resting on a boundary in a visit
 of 4,096 counted cycles (``step_size`` 4), *n_k* averages 4096/15 = 273 but varies from
 element to element with the shaper's rotation, so the test counts it per element. With
-*E* = 2047 and *n_k* = 273 the step is 8 weight units, 8/256 LSB, and the accumulator
-keeps 34 543.
+*E* = 1,982 and *n_k* = 273 the step is 8 weight units, 8/256 LSB, and the accumulator
+keeps 16,798.
 
 Register ring
 -------------
@@ -443,7 +472,10 @@ internal reset lasts at least four cycles however short the pulse. It is then
 registered twice more, the second time in one register for each tile and one for the
 top's own logic, so every tile and the top leave reset in the same cycle, the sixth
 after the one in which ``rst_n`` rises. Registers in the datapath reset synchronously.
-During reset every clock gate is forced open, so muted tiles reset too.
+An asserted ``rst_n`` therefore takes effect at the third ``clk`` edge after it falls,
+when the tiles and the top's logic reset, and ``dac_elem`` is mid-scale from the next
+cycle. Samples presented before that edge are dropped with the pipeline. During reset
+every clock gate is forced open, so muted tiles reset too.
 
 A core reset alone clears the pipelines, lane states, LFSRs, residues, weights, the
 correlator and both memories (after release), muted tiles included. ``dac_elem``
@@ -453,8 +485,9 @@ correlator clears the memories before it can start a visit, and ``obs_valid`` is
 ignored until then.
 
 ``ring_rst_n`` is synchronized in the ``ring_clk`` domain by two flip-flops with
-asynchronous assertion and resets every ring segment synchronously. A ring reset alone
-mutes every channel and stops calibration through the normal path. While it is
+asynchronous assertion and resets every ring segment synchronously. The third
+``ring_clk`` edge after ``ring_rst_n`` rises is the first that shifts or updates. A ring
+reset alone mutes every channel and stops calibration through the normal path. While it is
 asserted ``ring_shift`` and ``ring_update`` have no effect. No port takes a transfer
 while the logic behind it is in reset: samples are dropped, ``obs_valid`` is ignored
 and the ring does not move.

@@ -2,10 +2,11 @@
 
 Licorice-DEM is the element encoder for the eight transmit DACs of a direct-RF
 transceiver. Each channel takes four 16-bit samples per 900 MHz cycle from the digital
-upconverter, adds dither, splits each sample into 15 unary and 12 binary elements and
-shapes both segments against element mismatch. A correlator estimates every unary
-element's error from the observation receiver and feeds a correction back into the
-binary segment. The block is built on ASAP7 as eight copies of one channel tile
+upconverter, adds dither and splits each sample into 15 unary and 12 binary elements. A
+first-order shaper chooses the unary elements against their mismatch. The binary
+elements take the bits of the corrected code, and a first-order loop shapes the rounding
+of the correction. A correlator estimates every unary element's error from the
+observation receiver and feeds that correction back into the binary segment. The block is built on ASAP7 as eight copies of one channel tile
 (`dem_tile`) under a top level (`dem_top`) with four SRAMs.
 
 ![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 42)](runs/layout_top_routed.png)
