@@ -50,6 +50,16 @@ set_dont_use *_ASAP7_75t_SL
 repair_hold_functional_first $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
+# Setup repair after the hold buffers
+# As in the tree stage and the ECO, a delay cell that hold repair puts ahead of a loaded net can cost a long path
+# its setup at SS: hold7812, an HB4xp67 ahead of four loads of u_write1/place3293, took the weight memory's write
+# data from about +127 ps to -51.8 ps in run 47. The buffers stay, the cells around them are resized, and the
+# delay cells are kept out of this repair.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+set_dont_use $delay_cells
+repair_timing -setup -skip_buffer_removal
+unset_dont_use $delay_cells
+
 # Legal placement and the nets that repair changed
 global_route -start_incremental
 detailed_placement
