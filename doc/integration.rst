@@ -11,10 +11,12 @@ on M9, and two clocks. What it does and what is seen at its ports are given in t
 Licorice-DEM specification and the Licorice-DEM interface, and the port tables are not
 repeated here.
 
-These notes describe release 1.1, built from commit 597c018 by one ``make signoff`` on a
-clean checkout; their figures come from that build, run 46 of the run record. Release 1.1
-differs from release 1.0 (commit ac63bc9, run 43) only in the top's ECO stage, and its
-ports, pins, clocks and views are the same.
+These notes describe the design with the mended correlator (design review R19 and R20),
+whose ports, pins, clocks and views are those of release 1.1 (commit 597c018). Its layout
+(run 48 of the run record) is not signed off: the top misses setup at SS, data slew,
+port skew and hold in ``shift`` (Known limitations, below). Figures of the block's
+clocks, drop and power therefore come from release 1.1's build, run 46, where the text
+names it, and the tile's from either, since the tile is the same.
 
 Outline and pins
 ----------------
@@ -494,9 +496,14 @@ Known limitations
   inside the tiles are not in the top's slack. Flat timing (``make flat-timing``) reads
   both levels' netlists together, with one SPEF in which each net that crosses a tile's
   edge is joined from its two pieces, to cover the boundary.
-- Release 1.1 is not signed off at the top: its whole sign-off run (run 46) reads
-  ``SIGNOFF OPEN`` with one open item, sign-off's well check, which cannot see the tiles'
-  taps at the top; ``make tile-wells`` checks them in the block's GDS instead.
+- The mended design is not signed off at the top. Its whole sign-off run (run 48) fails
+  setup at SS by 55.7 ps on the error's path into the correlator's dumped sum, data slew
+  on that net (385 ps against 320 ps), port skew at ``obs_chan[1]`` (114 ps against
+  55.6 ps at SS) and hold in ``shift`` at FF by 29.2 ps (``scan_en`` into six ``SE``
+  pins). A chip must not take this layout. Release 1.1's layout reads ``SIGNOFF OPEN``
+  (run 46), but its correlator has the faults of R19 and R20.
+- At both, sign-off's well check cannot see the tiles' taps at the top;
+  ``make tile-wells`` checks them in the block's GDS instead.
 - Each clock-to-output arc of a Liberty view is one table. The max view gives the
   block's max arrivals and the ``_min`` view its min arrivals (at the tile's
   ``cal_sel[3]`` at FF, 248.6 and 237.0 ps at the SDC's 5.4 fF). A level above that reads
@@ -506,4 +513,5 @@ Known limitations
   views read hold into the top 4 to 7 ps worse than flat timing does, and the max views
   read hold at the tile's inputs up to 6.4 ps better (run 45): a level above that repairs
   hold into the tiles through the views should keep that much margin at their clock
-  pins. The top keeps 4 ps (its ECO stage), and flat timing reads +0.6 ps there at FF.
+  pins. The top's ECO stage now keeps 10 ps; release 1.1 kept 4 ps, and flat timing
+  read +0.6 ps there at FF (run 46).

@@ -585,7 +585,8 @@ Planned size
 
 The planned cell counts are the measured ones. At releases 1.0 and 1.1 the tile
 synthesizes to 30,333 cells and the top to 16,441 of its own, about 259,000 for the whole
-design (runs 43 and 46 of the run record; 30,329 and 16,104 when the RTL was frozen), against the first
+design (runs 43 and 46 of the run record; 30,329 and 16,104 when the RTL was frozen, and
+15,680 at the top with the mended correlator, run 48), against the first
 estimate of 24,000 a tile and about 207,000 in all. Most of the difference is the
 calibration mask and the other dither sign's correction that every lane carries for the
 correlator (design review R12 and R13), about 5,300 cells a tile. The ``cells`` entry

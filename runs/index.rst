@@ -108,4 +108,11 @@ violations.
     levels                     bars (tile PASS;
                                top OPEN: lvs,
                                ``tool:``)
+47  top on the mended          global route         −51.8     −777.2   +7.0       0         n/a    93,709 (die)    correlator mend
+    correlator, from
+    synthesis (stopped)
+48  top from global route,     GDS, whole sign-off  −55.7     −275.9   −29.2 FF   n/a       0      93,709 (die)    correlator mend
+    commit ddd8fc5             run (FAIL: slack,
+                               electrical, clocks;
+                               open: lvs)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

@@ -9,7 +9,7 @@ of the correction. A correlator estimates every unary element's error from the
 observation receiver and feeds that correction back into the binary segment. The block is built on ASAP7 as eight copies of one channel tile
 (`dem_tile`) under a top level (`dem_top`) with four SRAMs.
 
-![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 42)](runs/layout_top_routed.png)
+![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 48, not signed off)](runs/layout_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), integration notes in
@@ -18,101 +18,114 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.1** is commit 597c018: its design, flow and constraints, built by one `make
-signoff` on a clean checkout (run 46, [runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst)).
-It is released with one open item, a fault of the command; the top is therefore not
-signed off. Release 1.1 differs from release 1.0 (commit ac63bc9, run 43,
-[runs/19-clean-signoff.rst](runs/19-clean-signoff.rst)) in the top's ECO stage alone,
-which now repairs setup again after its hold buffers: the top's setup at SS went from
-+7.1 to +13.8 ps, and the first pass no longer leaves −79.1 ps for the second to mend.
+The correlator was mended after release 1.1 (design review R19 and R20): a saturated
+error no longer moves a weight, and a visit ends early in its cycle 2^(9 + `step_size`)
+if its count has not completed, so that a channel whose words the receiver leaves out
+cannot hold the correlator. The RTL, the reference model, the bench and the documents
+on main describe the mended design, and the bench passes on it (12 of 12 runs, with
+three runs widened for the new cases, which fail on the correlator of release 1.1).
 
-- `dem_tile`: `SIGNOFF PASS` in its whole run and in `signoff run --release`, both modes,
-  SS, TT and FF (run 46, as runs 25, 32, 36 and 43).
-- `dem_top`: `SIGNOFF OPEN`, 27 checks passed (28 with the lock), among them setup and
-  hold in both modes at SS, TT and FF, clock slew and port skew, data slew, routing, DRC, IR drop, gate-level
-  simulation, equivalence and the RTL match; `signoff run --release` reads `SIGNOFF FAIL`
-  on the same item alone (run 46).
-- Open: sign-off's well check at the top reads the tiles' n-wells but not their taps and
-  finds 2,184 n-wells without a tap, eight times the tile's 273 (a `tool:` row in
-  `signoff/pending`, tried again on runs 41, 42, 43, 45 and 46). `make tile-wells` stands
-  in and passes: all 273 n-wells of the tile reach one of its 1,640 taps in the top's GDS, and the
-  tile's own run passes the check.
+The mended design's layout is **not signed off**. It was laid out from synthesis in an
+empty `build/` (runs 47 and 48, [runs/21-correlator-mend.rst](runs/21-correlator-mend.rst)):
 
-The own checks all pass on run 46's final databases: flat timing across the hierarchy at
-SS and FF (hold +0.6 ps at FF), scan shift through all 36 chains, 8 cycles of latency in
-all 32 lanes, the power ratios (idle 4.5%, two channels 31.3%), gated flops, SLVT share,
-the floorplan rules, the tiles' well taps and the four-state run. The open item is the
-only row in `signoff/pending`.
+- `dem_tile`: unchanged, and the same figures as before; `SIGNOFF PASS` in its whole run
+  and in `signoff run --release` (run 48).
+- `dem_top`: `SIGNOFF FAIL` in its whole run (run 48), on slack, electrical and clocks,
+  with the `tool:` well item open as before:
+  - setup at SS, −55.7 ps, from `aligned_err[25]` into `u_correlator.dump_value[35]`.
+    The new usable test lies on the path from the error register to the dumped sum,
+    which reaches the correlator on a long net (`wire10015`, 98 ps) against 131 ps of
+    clock skew. The ECO's second pass sized it to +8.1 ps over estimated wires, and its
+    reroute gave that back;
+  - data slew, 10 pins over 320 ps at SS, worst 385 ps at `_13267_/B` on that net,
+    which the repair could not buffer;
+  - port skew, `obs_chan[1]` 114 ps from the port registers' mean at SS (at most
+    55.6 ps);
+  - hold in `shift` at FF, −29.2 ps, `scan_en` into the `SE` pins of six port and reset
+    registers (`u_reset_dist.spine_rst_n` and others), which the ECO's clock-leaf split
+    put on later leaves. Its estimate of the new clock wires leaves out the new branches
+    (a weakness listed below), so the second pass met up to −54.5 ps of hold there and
+    could not repair the `SE` paths.
+- Own checks on run 48: flat timing fails on the same setup path (hold +3.2 ps at FF,
+  +4.3 ps across the tiles' edges), and the floorplan rules find 9 of the correlator's
+  registers outside the centre column; gated flops, SLVT share, scan shift, latency,
+  the power ratios and the tiles' well taps pass.
+- The next step is an RTL change for timing, not a flow setting: the error register's
+  stage (`u_obs_input`) should also register the two usable flags of each lane from the
+  error before it, so that only a select by the dither sign is left on the path, and the
+  top laid out again. Neither has been made yet.
 
-Figures come from the runs in [runs/](runs/index.rst), and those in the table from run
-46: `make signoff` on a fresh clone of commit 597c018 with an empty `build/` (194
-minutes, beside run 45), which runs `signoff run signoff/LEVEL.toml -j 10 --record` on
-each level, the own checks and `make views`, then `signoff run --release` on both levels
-on that build. Its databases are byte for byte those of run 45, which rebuilt the same
-commit from the ECO stage in the working checkout, where the lock check passed at both
-levels; the clone lay outside it, so its runs found no lock to compare. The layout
-picture is run 45's, of the same database. The RTL is that of commit 514b946. Figures
-that rest on the SRAMs' typical-only model, or on parasitics estimated from placement,
-are marked as estimates.
+Release 1.1 (commit 597c018, run 46, [runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst))
+is therefore the last layout with sign-off figures: tile `SIGNOFF PASS`, top `SIGNOFF
+OPEN` on the `tool:` well item alone. Its correlator has the two faults that R19 and
+R20 describe. The `tool:` item stays open: sign-off's well check at the top reads the
+tiles' n-wells but not their taps (2,184 n-wells without a tap, a row in
+`signoff/pending`, tried again on runs 41, 42, 43, 45, 46 and 48). `make tile-wells` stands in and passes.
+
+The table gives run 48, the mended design on commit ddd8fc5 (the commits after it change
+records and documents alone), where the run measured it. Figures that rest on the SRAMs'
+typical-only model, or on parasitics estimated from placement, are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 4 samples a cycle a channel | 4.00 | bench `workload` |
-| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 46 |
-| bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels | `signoff run --only bench` |
-| coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; tile 100% | `signoff run --only coverage` |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
+| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 48 |
+| bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels; three hold the cases of R19 and R20 | `signoff run --only bench`, run 48 |
+| coverage | 90% of lines and branches | top 99.3% lines, 99.2% branches; tile 100% | `signoff run --only coverage`, run 48 |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants`, run 48 (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run signoff/dem_tile.toml --only mutants` (survivors: four shaper terms that no reachable state exercises, and a gate enable term that the four-state run catches) |
 | four-state run after reset | no unknown output | 2,501 cycles known; muted lane clocks held in 5,444 tile cycles | `make four-state` |
-| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars; the whole run again on four clean builds with the same figures | runs 25, 32, 36, 43, 46 |
-| tile setup at SS, 5% OCV, 33 ps | no negative slack | +84.7 ps, extracted | runs 25, 43, 46 |
-| tile hold at SS and FF, 8 ps | no negative slack | +30.4 ps SS, +7.9 ps FF, extracted | runs 25, 43, 46 |
-| tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 29.9 ps, 26.0 ps | runs 25, 43, 46 |
-| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | runs 25, 43, 46 |
-| tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | runs 25, 43, 46 |
+| tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars; the whole run again on clean builds with the same figures | runs 25, 32, 36, 43, 46, 48 |
+| tile setup at SS, 5% OCV, 33 ps | no negative slack | +84.7 ps, extracted | runs 25, 43, 46, 48 |
+| tile hold at SS and FF, 8 ps | no negative slack | +30.4 ps SS, +7.9 ps FF, extracted | runs 25, 43, 46, 48 |
+| tile clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 29.9 ps, 26.0 ps | runs 25, 43, 46, 48 |
+| tile DRC | no class beyond a stock block's | 0 errors in 258 rules | runs 25, 43, 46, 48 |
+| tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | runs 25, 43, 46, 48 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
-| top setup at SS | no negative slack | +13.8 ps, extracted (`u_correlator.dump_value[35]` into the weight memory's `wd_in[21]`; estimate, through the SRAM's typical-only view) | run 46 |
-| top hold at SS and FF | no negative slack | +16.2 ps SS, +3.5 ps FF in both modes, extracted, through the tiles' views | run 46 |
-| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | 57.2 ps (0 of 3,823 pins over); port skew 50.0 ps SS, 46.6 ps TT, 45.6 ps FF at `obs_chan[1]` | run 46 |
-| top data slew | 320 ps | 0 pins over, worst 299.7 ps at SS | run 46 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks passed, the lock compared apart; LVS wells open (`tool:`); `--release` FAIL on that item | run 46 |
-| top DRC | no class beyond a stock block's | 0 errors in 258 rules on 198 of the die's 986 windows (209,035 markers in 18 rules that stock blocks break too) | run 46 |
-| top routing | no open or short | 0 of 25,836 signal nets open, 0 shorts, 0 rule violations | run 46 |
-| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`); `make tile-wells`: 273 of 273 tile n-wells reach a tap | run 46 |
-| top detailed route | no violation | 0 after 7 passes (24 minutes on 14 threads in run 43); the ECO stage's two reroutes 0 after 6 and 7 passes | runs 43, 46 |
-| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 46 |
-| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 43 |
-| flat timing across the hierarchy | no negative slack at SS and FF | setup +13.8 ps SS (+83.9 ps across tile edges); hold +13.7 ps SS, +0.6 ps FF | `make flat-timing`, run 46 |
-| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 46 |
-| SLVT share | at most 32% of cells | 0.03% (83 of 287,903) | `make slvt-share`, run 46 |
-| gated flops | at least 90% | 99.7% of 31,454 (tile 99.9%) | `make gated-flops`, run 46 |
-| full-load power, TT | reported | 128.20 mW standard cells, 138.43 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.75 mW | `make power-reports`, run 46 |
-| idle power | at most 15% of full load | 4.5% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 46 |
-| two channels with calibration | at most 40% of full load | 31.3% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 46 |
-| top static IR drop | 1.8% | 0.95% `VDD`, 1.09% `VSS` | run 46 |
-| size | about 207,000 cells | about 259,000 cells in synthesis (30,333 a tile, 16,441 at the top); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | runs 43, 46 |
+| top setup at SS | no negative slack | **−55.7 ps, fails** (`aligned_err[25]` into `u_correlator.dump_value[35]`, extracted; 6 of 8,806 endpoints) | run 48 |
+| top hold at SS and FF | no negative slack | +15.1 ps SS; FF +3.2 ps in `func`, **−29.2 ps in `shift`, fails** (`scan_en` into six `SE` pins); extracted, through the tiles' views | run 48 |
+| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | clock slew 53.8 ps; port skew **114.0 ps SS, 104.2 ps TT, 99.2 ps FF at `obs_chan[1]`, fails** (4 of 564 port registers over) | run 48 |
+| top data slew | 320 ps | **10 pins over at SS, fails**, worst 385.2 ps at `_13267_/B` on the net from `aligned_err[25]` | run 48 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 checks passed; slack, clocks and electrical failed; record differs from release 1.1's figures; LVS wells open (`tool:`) | run 48 |
+| top DRC | no class beyond a stock block's | 0 errors on 198 of the die's 986 windows (208,130 markers in 18 rules that stock blocks break too) | run 48 |
+| top routing | no open or short | passed (6 of 6 items) | run 48 |
+| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`) | run 48 |
+| top detailed route | no violation | 0 after 18 passes (46 minutes on 14 threads); the ECO stage's two reroutes 0 | run 48 |
+| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 48 |
+| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed | `make floorplan-rules`, run 43; in run 48 the rule that keeps the correlator in the centre column **fails**: 9 of its 3,915 named cells (`u_accumulators.prior_err` registers) were placed outside it |
+| flat timing across the hierarchy | no negative slack at SS and FF | **setup −55.7 ps SS, fails** (+144.3 ps across tile edges); hold +15.1 ps SS, +3.2 ps FF (+4.3 ps across tile edges, +0.6 ps in run 46) | `make flat-timing`, run 48 |
+| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 48 |
+| SLVT share | at most 32% of cells | 0.04% (122 of 288,321) | `make slvt-share`, run 48 |
+| gated flops | at least 90% | 99.7% of 31,478 (tile 99.9%) | `make gated-flops`, run 48 |
+| full-load power, TT | reported | 128.62 mW standard cells, 138.84 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 147.14 mW | `make power-reports`, run 48 |
+| idle power | at most 15% of full load | 4.6% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 48 |
+| two channels with calibration | at most 40% of full load | 31.4% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 48 |
+| top static IR drop | 1.8% | 1.14% on the worse rail | run 48 |
+| size | about 207,000 cells | about 259,000 cells in synthesis (30,333 a tile, 16,441 at the top; 15,680 at the top with the mended correlator, run 48); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | runs 43, 46 |
 
 ## RTL freeze
 
 The RTL is frozen at commit cf2556a. A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit. Commit 514b946 made the only one so far:
-two simulation-only assertions now start at the first reset, because the top's
-gate-level runs start the tiles' registers at random values and failed on them. The
-synthesized tile is unchanged.
+review or a failing test, named in its commit. Commit 514b946 made the first: two
+simulation-only assertions now start at the first reset, because the top's gate-level
+runs start the tiles' registers at random values and failed on them. Commit eddc786
+mended the correlator for findings R19 and R20 (a saturated error, and a channel whose
+words are never returned). The synthesized tile is unchanged by both.
 
 ## What is closed and what is open
 
 Closed:
 
-- specification, interface, integration notes and the review table (findings R1 to R18);
+- specification, interface, integration notes and the review table (findings R1 to R20);
 - Python reference model with its self-test and a convergence study of the calibration
   loop, including zero-sum element errors at three segment boundaries (run 13);
 - full-size RTL of both levels, frozen; the MSB shaper's states are 5 bits, with the
   bound of ±14 proved in the specification and checked by a simulation assertion;
 - the self-checking bench (12 runs) passing on the RTL at both levels, on the tile's
-  synthesized and final netlists and on the top's final netlist (runs 28, 29 and 34), from
-  random initial states;
+  synthesized and final netlists and on the top's final netlist (runs 28, 29, 34 and,
+  for the mended correlator, 48), from random initial states; three runs hold the cases
+  of R19 and R20 and fail on the correlator before commit eddc786;
 - the four-state Icarus run, which also holds every muted tile's lane clock still;
 - the tile: routed to GDS on its shallower clock tree (313 to 405 ps at SS after the
   tree, 92 ps of skew) and signed off by a whole run of the command, release bars
@@ -126,8 +139,9 @@ Closed:
   without violation, the ECO stage in two passes (clock leaf split, port registers far
   from their leaf's driver on a chain of copies fed one stage up, setup repaired again
   after the hold buffers, a last hold repair with the two smallest delay cells),
-  extraction and GDS; its whole sign-off run passes all but the `tool:` item (runs 42,
-  43, 45 and 46);
+  extraction and GDS; its whole sign-off run passes all but the `tool:` item on the
+  correlator of release 1.1 (runs 42, 43, 45 and 46), and fails on the mended one
+  (run 48, see Status);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing,
   the floorplan rules and the tile's well taps in the top's GDS; all pass on the final
@@ -145,21 +159,31 @@ Closed:
 
 Open:
 
+- the mended design's top: setup, data slew, port skew and `shift` hold fail in its
+  whole sign-off run (run 48, see Status), and of the own checks flat timing (the same
+  setup) and the floorplan rules (9 `prior_err` registers of the correlator placed
+  outside the centre column, toward the error's source) fail; the fix is an RTL change
+  for timing and a new layout;
 - sign-off's well check at the top (`tool:`), as above: 2,184 n-wells read without a tap,
   because the command traces each tile as a black box without its taps; `signoff run
-  --release` on the top reads `SIGNOFF FAIL` on it alone (run 46), and `make signoff`
-  lists `signoff dem_top` as failed. `make tile-wells` stands in and passes.
+  --release` on release 1.1's top reads `SIGNOFF FAIL` on it alone (run 46). `make
+  tile-wells` stands in and passes.
 
 Known weaknesses, seen and not acted on (records in [runs/18-min-views.rst](runs/18-min-views.rst),
 [runs/19-clean-signoff.rst](runs/19-clean-signoff.rst) and
-[runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst)):
+[runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst) and [runs/21-correlator-mend.rst](runs/21-correlator-mend.rst)):
 
 - the ECO's estimate of new clock wires keeps the extracted parasitics of a net whose pins
-  change, so a new branch on an existing net is left out of it;
-- flat hold at FF across the tile boundary has 0.6 ps to spare (`u_broadcast.wb_data[182]`
-  into `u_tile7`'s weight bank): the tiles' views read hold at the tiles' inputs up to
-  6.4 ps better than flat timing, and the 4 ps of margin that the ECO adds there covers
-  only part of it (run 45);
+  change, so a new branch on an existing net is left out of it; in run 48 this put
+  `obs_chan[1]` 114 ps from the mean at SS and left `shift` hold
+  at −29.2 ps, so it is no longer only a weakness but a cause of the open items;
+- the tiles' views read hold at the tiles' inputs up to 6.4 ps better than flat timing
+  (run 45); the ECO now repairs those paths with 10 ps of extra margin (commit c8bc0ce),
+  which run 48 applied but which has not yet been seen on a passing layout;
+- the bench does not pin the visit bound to its exact cycle: with nothing counted, an
+  early end anywhere in cycles 481 to 540 of a visit of `step_size` 0 looks the same at
+  the ports, so a bound off by one cycle survives the twelve runs; the model's self-test
+  checks it exactly;
 - sign-off reads one Liberty view a corner, the max one, so its hold from the tiles'
   outputs is up to 27 ps optimistic at SS; the top's flow reads the `_min` views, and
   flat timing covers the boundary;
