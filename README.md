@@ -153,9 +153,9 @@ Closed:
   every stage of both levels, both whole sign-off runs, the own checks and the views; it
   lists `signoff dem_top` as its one failed part, for the `tool:` item; release 1.1 is
   declared on it, as release 1.0 was on run 43 (commit ac63bc9, 163 minutes);
-- CI passed on a clean clone of commit ac63bc9 in 9.2 minutes and of commit 2dd8836 in
-  12.3 minutes, and of commit 8b5ffd1 in 9.4 minutes (`.ci/run`); the commit after 597c018
-  changes only the record and docs.
+- CI passed on a clean clone of commit ac63bc9 in 9.2 minutes, of commit 2dd8836 in
+  12.3 minutes, of commit 8b5ffd1 in 9.4 minutes and of commit 8fa31f9, the mended
+  correlator with its record, in 14.5 minutes (`.ci/run`).
 
 Open:
 
