@@ -10,6 +10,8 @@ module dem_corr_accumulators (
   input  logic             rst_n,
   input  logic             count,
   input  logic [47:0]      err,
+  input  logic [3:0]       usable0,
+  input  logic [3:0]       usable1,
   input  logic [3:0]       dither,
   input  logic [59:0]      sel,
   input  logic [1:0]       read,
@@ -23,6 +25,8 @@ module dem_corr_accumulators (
   logic            prior_count;
   logic [47:0]     prior_err;
   logic [3:0]      prior_dither;
+  logic [3:0]      prior_usable0;
+  logic [3:0]      prior_usable1;
   logic [59:0]     prior_sel;
   logic [1:0]      prior_dump;
   logic [1:0][4:0] prior_slot;
@@ -39,9 +43,11 @@ module dem_corr_accumulators (
 
   always_ff @(posedge clk) begin
     if (count) begin
-      prior_err    <= err;
-      prior_dither <= dither;
-      prior_sel    <= sel;
+      prior_err     <= err;
+      prior_dither  <= dither;
+      prior_usable0 <= usable0;
+      prior_usable1 <= usable1;
+      prior_sel     <= sel;
     end
   end
 
@@ -53,11 +59,8 @@ module dem_corr_accumulators (
 
   // Lane terms, 64 - err for dither 0 and 64 + err for dither 1. The error
   // holds the dither itself, +64 or -64 LSB, and the constant removes it.
-  // A lane's error is used only when it and the error of the other dither
-  // sign, 128 LSB lower for dither 0 and higher for dither 1, both lie inside
-  // the 12-bit limits: -1919 to 2046 for dither 0, -2047 to 1918 for dither 1.
-  // The test is the same for both signs on the error with the dither removed,
-  // -1983 to 1982, so it drops a saturated error without a bias of its own.
+  // A lane's error is used only when it is usable for the lane's dither sign,
+  // as the observation input has registered with it (usable0, usable1).
   logic signed [17:0] lane_error   [4];
   logic signed [17:0] prior_error  [4];
   logic signed [17:0] lane_term    [4];
@@ -65,19 +68,12 @@ module dem_corr_accumulators (
   logic        [3:0]  lane_usable;
   logic        [3:0]  prior_usable;
 
-  function automatic logic usable(logic signed [11:0] error, logic sign);
-    if (sign) begin
-      return error != -12'sd2048 && error <= 12'sd1918;
-    end
-    return error >= -12'sd1919 && error != 12'sd2047;
-  endfunction
-
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_error[lane]   = 18'(signed'(err[12*lane +: 12]));
       prior_error[lane]  = 18'(signed'(prior_err[12*lane +: 12]));
-      lane_usable[lane]  = usable(err[12*lane +: 12], dither[lane]);
-      prior_usable[lane] = usable(prior_err[12*lane +: 12], prior_dither[lane]);
+      lane_usable[lane]  = dither[lane] ? usable1[lane] : usable0[lane];
+      prior_usable[lane] = prior_dither[lane] ? prior_usable1[lane] : prior_usable0[lane];
       if (dither[lane]) begin
         lane_term[lane] = 18'sd64 + lane_error[lane];
       end else begin

@@ -1,4 +1,6 @@
-// Observation receiver input, three register stages to the correlator
+// Observation receiver input, three register stages to the correlator. The
+// last stage also registers, for each lane, whether its error is usable for
+// either dither sign, so that the correlator only selects the flag.
 module dem_obs_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -7,6 +9,8 @@ module dem_obs_input (
   input  logic [2:0]  visit_chan,
   output logic [2:0]  obs_chan,
   output logic [47:0] aligned_err,
+  output logic [3:0]  aligned_usable0,
+  output logic [3:0]  aligned_usable1,
   output logic        aligned_valid
 );
 
@@ -42,9 +46,28 @@ module dem_obs_input (
     end
   end
 
+  // A lane's error is usable when it and the error of the other dither sign,
+  // 128 LSB lower for dither 0 and higher for dither 1, both lie inside the
+  // 12-bit limits: -1919 to 2046 for dither 0, -2047 to 1918 for dither 1.
+  // The test is the same for both signs on the error with the dither removed,
+  // -1983 to 1982, so it drops a saturated error without a bias of its own.
+  logic [3:0] spine_usable0;
+  logic [3:0] spine_usable1;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      spine_usable0[lane] = signed'(spine_err[12*lane +: 12]) >= -12'sd1919
+                         && signed'(spine_err[12*lane +: 12]) != 12'sd2047;
+      spine_usable1[lane] = signed'(spine_err[12*lane +: 12]) != -12'sd2048
+                         && signed'(spine_err[12*lane +: 12]) <= 12'sd1918;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (spine_valid) begin
-      aligned_err <= spine_err;
+      aligned_err     <= spine_err;
+      aligned_usable0 <= spine_usable0;
+      aligned_usable1 <= spine_usable1;
     end
   end
 

@@ -92,17 +92,21 @@ module dem_top (
   // Observation input
   logic [2:0]  visit_chan;
   logic [47:0] aligned_err;
+  logic [3:0]  aligned_usable0;
+  logic [3:0]  aligned_usable1;
   logic        aligned_obs_valid;
 
   dem_obs_input u_obs_input (
-    .clk          (clk),
-    .rst_n        (top_rst_n),
-    .obs_err      (obs_err),
-    .obs_valid    (obs_valid),
-    .visit_chan   (visit_chan),
-    .obs_chan     (obs_chan),
-    .aligned_err  (aligned_err),
-    .aligned_valid(aligned_obs_valid)
+    .clk            (clk),
+    .rst_n          (top_rst_n),
+    .obs_err        (obs_err),
+    .obs_valid      (obs_valid),
+    .visit_chan     (visit_chan),
+    .obs_chan       (obs_chan),
+    .aligned_err    (aligned_err),
+    .aligned_usable0(aligned_usable0),
+    .aligned_usable1(aligned_usable1),
+    .aligned_valid  (aligned_obs_valid)
   );
 
   // Calibration return
@@ -142,6 +146,8 @@ module dem_top (
     .return_dither(return_dither),
     .return_sel   (return_sel),
     .obs_err      (aligned_err),
+    .obs_usable0  (aligned_usable0),
+    .obs_usable1  (aligned_usable1),
     .obs_valid    (aligned_obs_valid),
     .visit_chan   (visit_chan),
     .observe      (observe),
