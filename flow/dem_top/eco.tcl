@@ -167,6 +167,21 @@ proc copy_leaf_driver {net kept max_span} {
     # A chain of copies of the driver, one for each stage from the feed, the last driving the registers. The
     # driver's own Liberty cell: the same cell of another corner's library has no arcs at this one.
     set cell [get_property [get_cells -quiet [$driver_inst getName]] liberty_cell]
+    # The first copy of a chain of two stands beside the feed's driver and the last at the group, so that the
+    # long wire to the group is a net of its own, driven by the copy: hung on the feed as a branch, it slowed the
+    # feed's driver and every load below it, and the timer left it out until it was routed (run 48: the copy
+    # chain of obs_chan[0] and [1] and two reset synchronizer stages, fed from clknet_1_0_2_clk_regs, read 0.3 ps
+    # from the mean here, and sign-off read obs_chan[1] 99 to 114 ps late, with 74 ps in the first copy and its
+    # input wire).
+    set feed_driver [output_iterm $feed]
+    set first_x $x
+    set first_y $y
+    if {$skipped > 0 && $feed_driver ne ""} {
+      lassign [$feed_driver getAvgXY] found first_x first_y
+      if {!$found} {
+        error "clock leaf [$net getName]: no place for the feed's driver [[$feed_driver getInst] getName]"
+      }
+    }
     set input_net $feed
     for {set stage 0} {$stage <= $skipped} {incr stage} {
       set stage_name ${name}_$stage
@@ -177,7 +192,11 @@ proc copy_leaf_driver {net kept max_span} {
       connect_pin [get_nets [$input_net getName]] $stage_name/A
       connect_pin [get_nets ${stage_name}_net] $stage_name/Y
       set inst [[ord::get_db_block] findInst $stage_name]
-      $inst setLocation $x $y
+      if {$stage < $skipped} {
+        $inst setLocation $first_x $first_y
+      } else {
+        $inst setLocation $x $y
+      }
       $inst setPlacementStatus PLACED
       if {[[$inst findITerm A] getNet] ne $input_net || [[$inst findITerm Y] getNet] ne $output_net} {
         error "clock leaf [$net getName]: $stage_name is not connected as planned"
@@ -195,9 +214,9 @@ proc copy_leaf_driver {net kept max_span} {
       error "clock leaf [$net getName]: the registers of $name are not on its last copy"
     }
     set offset [clock_offset [dict get $::sta_clock_pins [lindex [lindex $group 0] 0]]]
-    puts [format "Clock leaf %s: %d port registers on %s, %d copies of %s at (%.1f, %.1f) fed from %s, %.1f ps from the mean over estimated new wires" \
-      [$net getName] [llength $group] $name [expr {$skipped + 1}] [$driver_inst getName] [dbu $x] [dbu $y] \
-      [$feed getName] $offset]
+    puts [format "Clock leaf %s: %d port registers on %s, %d copies of %s from (%.1f, %.1f) to (%.1f, %.1f) fed from %s, %.1f ps from the mean over estimated new wires" \
+      [$net getName] [llength $group] $name [expr {$skipped + 1}] [$driver_inst getName] [dbu $first_x] \
+      [dbu $first_y] [dbu $x] [dbu $y] [$feed getName] $offset]
   }
   return $copies
 }
@@ -283,6 +302,67 @@ proc repair_clock_leaves {limit max_span} {
     [llength [clock_pins_over $limit]]]
 }
 
+# Hold that the repairs leave
+# repair_timing -hold can stop with RSZ-0064 on a few endpoints. In run 48 the second pass left six scan_en paths
+# short at FF, to the SE pins of registers whose clock leaves had come out late (worst -30.2 ps at
+# u_reset_dist.spine_rst_n, whose setup slack was over 0.5 ns), and sign-off failed on them in the shift mode. So
+# every endpoint still short of the margin gets a delay cell at its own pin, which delays no other load: the
+# smallest whose delay at FF covers the deficit (HB1xp67 about 15 ps, HB2xp67 25, HB3xp67 32, HB4xp67 40, at one
+# load of a few fF), in at most three rounds, each timed again. A pin with less setup slack than setup_margin plus
+# 120 ps, an HB4xp67's delay at SS with margin, is left alone and listed, as are ports.
+proc mend_hold_endpoints {margin setup_margin} {
+  set mended 0
+  set left {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    set left {}
+    set inserted 0
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set slack [get_property $path slack]
+      set name [get_full_name $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        lappend left [format "%s %.1f ps (a port)" $name $slack]
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $setup_margin + 120} {
+        lappend left [format "%s %.1f ps (setup slack %s ps)" $name $slack $setup]
+        continue
+      }
+      set deficit [expr {$margin - $slack}]
+      if {$deficit <= 15} {
+        set cell HB1xp67_ASAP7_75t_L
+      } elseif {$deficit <= 25} {
+        set cell HB2xp67_ASAP7_75t_L
+      } elseif {$deficit <= 32} {
+        set cell HB3xp67_ASAP7_75t_L
+      } else {
+        set cell HB4xp67_ASAP7_75t_L
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "hold mend: no place for $name"
+      }
+      incr mended
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [dbu $x] [dbu $y]] \
+        -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+      incr inserted
+      puts [format "Hold mend round %d: %s at %s, hold slack %.1f ps, setup slack %.1f ps" $round $cell $name \
+        $slack $setup]
+    }
+    if {$inserted == 0} {
+      break
+    }
+  }
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  puts [format "Hold mend: %d delay cells; endpoints under %.1f ps after it: %d" $mended $margin [llength $paths]]
+  foreach entry $left {
+    puts "Hold mend: left alone: $entry"
+  }
+}
+
 # Repair
 # As at global route, scan_en is freed for the hold repair of the scan hops, the delay cells are freed and SLVT
 # is kept out.
@@ -332,6 +412,7 @@ set large_delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_
 set_dont_use $large_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 60
 unset_dont_use $large_delay_cells
+mend_hold_endpoints $::env(HOLD_MARGIN) 60
 unset_clock_uncertainty -hold [get_pins u_tile*/clk]
 set_case_analysis 0 [get_ports scan_en]
 eco_place_new_cells
