@@ -305,41 +305,52 @@ proc repair_clock_leaves {limit max_span} {
 # Hold that the repairs leave
 # repair_timing -hold can stop with RSZ-0064 on a few endpoints. In run 48 the second pass left six scan_en paths
 # short at FF, to the SE pins of registers whose clock leaves had come out late (worst -30.2 ps at
-# u_reset_dist.spine_rst_n, whose setup slack was over 0.5 ns), and sign-off failed on them in the shift mode. So
+# u_reset_dist.spine_rst_n, with 138 ps of setup slack here, where the functional constraints time scan_en with
+# a budget of 500 ps; sign-off times it for setup only in the shift mode), and sign-off failed on them there. So
 # every endpoint still short of the margin gets a delay cell at its own pin, which delays no other load: the
-# smallest whose delay at FF covers the deficit (HB1xp67 about 15 ps, HB2xp67 25, HB3xp67 32, HB4xp67 40, at one
-# load of a few fF), in at most three rounds, each timed again. A pin with less setup slack than setup_margin plus
-# 120 ps, an HB4xp67's delay at SS with margin, is left alone and listed, as are ports.
+# smallest whose delay at FF covers the deficit, in at most three rounds, each timed again. The delays are the
+# Liberty's LVT rise delays at 0.72 fF and a 10 ps input slew, one pin and a short wire: 11, 17, 23 and 31 ps at FF
+# for HB1xp67 to HB4xp67, and 21, 31, 42 and 55 ps at SS, here raised to 25, 35, 50 and 65. A pin whose setup slack
+# is under setup_margin plus the cell's delay at SS is left alone and listed, as are ports.
+set ::hold_mend_cells {
+  HB1xp67_ASAP7_75t_L 10 25
+  HB2xp67_ASAP7_75t_L 16 35
+  HB3xp67_ASAP7_75t_L 22 50
+  HB4xp67_ASAP7_75t_L 31 65
+}
+
 proc mend_hold_endpoints {margin setup_margin} {
   set mended 0
   set left {}
   for {set round 1} {$round <= 3} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    # Every path is read before the first edit, which leaves the timer's paths invalid
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+    }
     set left {}
     set inserted 0
-    foreach path $paths {
-      set pin [get_property $path endpoint]
-      set slack [get_property $path slack]
+    foreach endpoint $endpoints {
+      lassign $endpoint pin slack
       set name [get_full_name $pin]
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL"} {
         lappend left [format "%s %.1f ps (a port)" $name $slack]
         continue
       }
-      set setup [get_property $pin slack_max]
-      if {$setup eq "" || $setup < $setup_margin + 120} {
-        lappend left [format "%s %.1f ps (setup slack %s ps)" $name $slack $setup]
-        continue
-      }
+      # The smallest cell that covers the deficit at FF, else the largest
       set deficit [expr {$margin - $slack}]
-      if {$deficit <= 15} {
-        set cell HB1xp67_ASAP7_75t_L
-      } elseif {$deficit <= 25} {
-        set cell HB2xp67_ASAP7_75t_L
-      } elseif {$deficit <= 32} {
-        set cell HB3xp67_ASAP7_75t_L
-      } else {
-        set cell HB4xp67_ASAP7_75t_L
+      foreach {cell fast slow} $::hold_mend_cells {
+        if {$fast >= $deficit} {
+          break
+        }
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $setup_margin + $slow} {
+        lappend left [format "%s %.1f ps (setup slack %s ps, %s needs %d)" $name $slack $setup $cell \
+          [expr {$setup_margin + $slow}]]
+        continue
       }
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
@@ -412,7 +423,7 @@ set large_delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_
 set_dont_use $large_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 60
 unset_dont_use $large_delay_cells
-mend_hold_endpoints $::env(HOLD_MARGIN) 60
+mend_hold_endpoints $::env(HOLD_MARGIN) 40
 unset_clock_uncertainty -hold [get_pins u_tile*/clk]
 set_case_analysis 0 [get_ports scan_en]
 eco_place_new_cells
