@@ -81,19 +81,18 @@ proc port_registers {} {
 # obs_chan[0]'s register sat 75 um west of its driver clkbuf_3_5_0_clk_regs, beyond the group buffers, on a leaf
 # that the router took on M2 and M3, and read 148.8 ps of clock slew at TT and 56.6 ps of port skew. So port
 # registers more than max_span um from a buffer that drives a split leaf are grouped as the other loads are, and
-# each group gets a copy of that buffer at its centre. Fed from the buffer's own input, the copy of run 41 took
-# obs_chan[0]'s register to 56.5 ps of port skew at TT and 59.4 ps at FF: that net's buffer,
-# clkbuf_1_1_2_clk_regs, stood 103 um east of the register, at the end of a chain of three buffers that ran east
-# from 313 um, and the routed wire to the copy took 63.2 ps at FF with 189 ps of slew. The estimate of the new
-# wires leaves out the new branch of a net that keeps its extracted parasitics, so it read that register 15 ps
-# early at FF. Fed from the chain's first buffer, three stages up, with four copies in a chain to keep the
-# number of stages, a trial read it 49.4 ps early at FF and 83.9 ps at SS, since lightly loaded copies are
-# faster than the tree's buffers (about 12 ps a stage at FF and 18 ps at SS). So the copy is fed from the net one
-# stage above the driver's input, with a chain of two copies at the group: one stage lighter than the tree
-# (about 12 ps early at FF, 18 ps at SS), on a wire of 73 um instead of 103 for that register. A clock gate
-# driving the leaf is not copied, since its copy would need its enable, and above a clock gate or a port the
-# copy is fed from the driver's input. clock.tcl gives the arrivals that the stage prints; it is part of the
-# tree stage's inputs, so a change to it runs this stage again too.
+# each group gets a chain of copies of that buffer, fed from a net of the tree above it. Which net, and one copy
+# or two, is chosen by timing: every net from the driver's input up its chain of buffers (at most six), with one
+# copy at the group or two, the first beside the feed's driver, is tried in turn, and the one that brings the
+# group's worst register nearest the mean arrival at SS and FF is kept. A clock gate driving the leaf is not
+# copied, since its copy would need its enable. Each trial is timed over estimates of the nets that it changes
+# (est::estimate_parasitic_net, then the delays made invalid): a net that the timer edits keeps its extracted
+# parasitics, or has none when it is new, so without that the stage read run 48's chain for obs_chan[0] and [1]
+# 0.3 ps from the mean, and sign-off read obs_chan[1] 99 to 114 ps late. Over the estimates the same chain read
+# 58 ps late at FF and 67 ps at SS. Earlier rules were fixed, not timed: in run 41 a copy fed from the driver's
+# own input left obs_chan[0] 59.4 ps from the mean at FF, and in runs 42 to 48 two copies at the group fed from
+# the net one stage above it. clock.tcl gives the arrivals; it is part of the tree stage's inputs, so a change to
+# it runs this stage again too.
 source [file join [file dirname [info script]] clock.tcl]
 set ::port_regs_on_copies 0
 
@@ -106,10 +105,11 @@ proc output_iterm {net} {
   return ""
 }
 
-# The nets that may feed a copy of driver_inst: its input net, then up the chain of buffers that drives it
+# The nets that may feed a copy of driver_inst: its input net, then up the chain of buffers that drives it, through
+# the tree's delay buffers, at most 40
 proc copy_feed_nets {driver_inst} {
   set feeds [list [[$driver_inst findITerm A] getNet]]
-  while {[llength $feeds] < 6} {
+  while {[llength $feeds] < 40} {
     set feed_driver [output_iterm [lindex $feeds end]]
     if {$feed_driver eq "" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
       break
@@ -154,71 +154,157 @@ proc copy_leaf_driver {net kept max_span} {
   if {[llength $far] == 0} {
     return 0
   }
+  set feeds [copy_feed_nets $driver_inst]
+  # The driver's own Liberty cell: the same cell of another corner's library has no arcs at this one.
+  set cell [get_property [get_cells -quiet [$driver_inst getName]] liberty_cell]
   set copies 0
   foreach group [clock_leaf_groups $far [um $max_span]] {
     incr copies
     set name clock_port_copy_[incr ::clock_port_copies]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    # The feed: the net one stage above the driver's input, where a buffer drives that input
-    set feeds [copy_feed_nets $driver_inst]
-    set skipped [expr {[llength $feeds] > 1 && [output_iterm [lindex $feeds 1]] ne "" ? 1 : 0}]
-    set feed [lindex $feeds $skipped]
-    # A chain of copies of the driver, one for each stage from the feed, the last driving the registers. The
-    # driver's own Liberty cell: the same cell of another corner's library has no arcs at this one.
-    set cell [get_property [get_cells -quiet [$driver_inst getName]] liberty_cell]
-    # The first copy of a chain of two stands beside the feed's driver and the last at the group, so that the
-    # long wire to the group is a net of its own, driven by the copy: hung on the feed as a branch, it slowed the
-    # feed's driver and every load below it, and the timer left it out until it was routed (run 48: the copy
-    # chain of obs_chan[0] and [1] and two reset synchronizer stages, fed from clknet_1_0_2_clk_regs, read 0.3 ps
-    # from the mean here, and sign-off read obs_chan[1] 99 to 114 ps late, with 74 ps in the first copy and its
-    # input wire).
-    set feed_driver [output_iterm $feed]
-    set first_x $x
-    set first_y $y
-    if {$skipped > 0 && $feed_driver ne ""} {
-      lassign [$feed_driver getAvgXY] found first_x first_y
-      if {!$found} {
-        error "clock leaf [$net getName]: no place for the feed's driver [[$feed_driver getInst] getName]"
+    # Up the tree from the driver's input, until the worst register has passed its best by 30 ps
+    set trials {}
+    set best Inf
+    for {set level 0} {$level < [llength $feeds]} {incr level} {
+      set feed [lindex $feeds $level]
+      set stages [copy_stages $feed $x $y]
+      set chain [build_copy_chain ${name}_t$level $cell $feed $stages $x $y $net $group]
+      set offset [group_clock_offset $group]
+      remove_copy_chain $chain $net $group $feed
+      lappend trials [list $offset $level $stages]
+      puts [format "Clock leaf %s: %s trial %d, %d copies fed from %s, worst %.1f ps from the mean" \
+        [$net getName] $name $level $stages [$feed getName] $offset]
+      set best [expr {min($best, $offset)}]
+      if {$best < 5 || $offset > $best + 30} {
+        break
       }
     }
-    set input_net $feed
-    for {set stage 0} {$stage <= $skipped} {incr stage} {
-      set stage_name ${name}_$stage
-      make_instance $stage_name $cell
-      # The timer's make_net left no net in the database, so the nets are made there; the connections go
-      # through the timer, so that it and the parasitics follow them
-      set output_net [odb::dbNet_create [ord::get_db_block] ${stage_name}_net]
-      connect_pin [get_nets [$input_net getName]] $stage_name/A
-      connect_pin [get_nets ${stage_name}_net] $stage_name/Y
-      set inst [[ord::get_db_block] findInst $stage_name]
-      if {$stage < $skipped} {
-        $inst setLocation $first_x $first_y
-      } else {
-        $inst setLocation $x $y
-      }
-      $inst setPlacementStatus PLACED
-      if {[[$inst findITerm A] getNet] ne $input_net || [[$inst findITerm Y] getNet] ne $output_net} {
-        error "clock leaf [$net getName]: $stage_name is not connected as planned"
-      }
-      set input_net $output_net
-    }
-    foreach load $group {
-      set iterm [lindex $load 0]
-      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      disconnect_pin [get_nets [$net getName]] $pin_name
-      connect_pin [get_nets [$output_net getName]] $pin_name
-      incr ::port_regs_on_copies
-    }
-    if {[llength [$output_net getITerms]] != [llength $group] + 1} {
-      error "clock leaf [$net getName]: the registers of $name are not on its last copy"
-    }
-    set offset [clock_offset [dict get $::sta_clock_pins [lindex [lindex $group 0] 0]]]
-    puts [format "Clock leaf %s: %d port registers on %s, %d copies of %s from (%.1f, %.1f) to (%.1f, %.1f) fed from %s, %.1f ps from the mean over estimated new wires" \
-      [$net getName] [llength $group] $name [expr {$skipped + 1}] [$driver_inst getName] [dbu $first_x] \
-      [dbu $first_y] [dbu $x] [dbu $y] [$feed getName] $offset]
+    lassign [lindex [lsort -real -index 0 $trials] 0] offset level stages
+    set feed [lindex $feeds $level]
+    set chain [build_copy_chain $name $cell $feed $stages $x $y $net $group]
+    set offset [group_clock_offset $group]
+    incr ::port_regs_on_copies [llength $group]
+    puts [format "Clock leaf %s: %d port registers on %s, %d copies of %s fed from %s, group at (%.1f, %.1f), worst %.1f ps from the mean over estimated wires" \
+      [$net getName] [llength $group] $name $stages [$driver_inst getName] [$feed getName] [dbu $x] [dbu $y] \
+      $offset]
   }
   return $copies
+}
+
+# Estimates of the nets that a trial changes, and the delays made invalid so that the timer reads them
+proc estimate_nets {nets} {
+  foreach net $nets {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      error "no timer net for [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+}
+
+# The worst clock pin of a group, from the mean
+proc group_clock_offset {group} {
+  set worst 0.0
+  foreach load $group {
+    set worst [expr {max($worst, [clock_offset [dict get $::sta_clock_pins [lindex $load 0]]])}]
+  }
+  return $worst
+}
+
+# Copies in a chain from the feed's driver to a group at (x, y) dbu: one every 60 um of the way, as a repeater of
+# the tree spans, since an unbuffered wire's delay grows with the square of its length (over the estimates, 121
+# um from clknet_1_0_2_clk_regs to obs_chan[0] and [1] in run 48 took about 60 ps)
+proc feed_origin {feed x y} {
+  set feed_driver [output_iterm $feed]
+  if {$feed_driver eq ""} {
+    return [list $x $y]
+  }
+  lassign [$feed_driver getAvgXY] found x0 y0
+  if {!$found} {
+    error "no place for the driver [[$feed_driver getInst] getName] of [$feed getName]"
+  }
+  return [list $x0 $y0]
+}
+
+proc copy_stages {feed x y} {
+  lassign [feed_origin $feed $x $y] x0 y0
+  return [expr {max(1, int(ceil((abs($x - $x0) + abs($y - $y0)) / double([um 60]))))}]
+}
+
+# A chain of copies of the driver from the feed net to the group's registers, spread evenly from the feed's
+# driver to the group, the last at the group. It returns the chain's instances and nets; its nets, the feed and
+# the leaf net are estimated.
+proc build_copy_chain {name cell feed stages x y net group} {
+  set block [ord::get_db_block]
+  lassign [feed_origin $feed $x $y] x0 y0
+  set insts {}
+  set nets {}
+  set input_net $feed
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set stage_name ${name}_$stage
+    make_instance $stage_name $cell
+    # The timer's make_net left no net in the database, so the nets are made there; the connections go through
+    # the timer, so that it and the parasitics follow them
+    set output_net [odb::dbNet_create $block ${stage_name}_net]
+    $output_net setSigType CLOCK
+    connect_pin [get_nets [$input_net getName]] $stage_name/A
+    connect_pin [get_nets ${stage_name}_net] $stage_name/Y
+    set inst [$block findInst $stage_name]
+    set fraction [expr {($stage + 1) / double($stages)}]
+    $inst setLocation [expr {round($x0 + $fraction * ($x - $x0))}] [expr {round($y0 + $fraction * ($y - $y0))}]
+    $inst setPlacementStatus PLACED
+    if {[[$inst findITerm A] getNet] ne $input_net || [[$inst findITerm Y] getNet] ne $output_net} {
+      error "clock leaf [$net getName]: $stage_name is not connected as planned"
+    }
+    lappend insts $inst
+    lappend nets $output_net
+    set input_net $output_net
+  }
+  foreach load $group {
+    set iterm [lindex $load 0]
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    disconnect_pin [get_nets [$net getName]] $pin_name
+    connect_pin [get_nets [$output_net getName]] $pin_name
+  }
+  if {[llength [$output_net getITerms]] != [llength $group] + 1} {
+    error "clock leaf [$net getName]: the registers of $name are not on its last copy"
+  }
+  estimate_nets [concat $nets [list $feed $net]]
+  return [list $insts $nets]
+}
+
+# A trial chain taken out again, and its registers back on the leaf net
+proc remove_copy_chain {chain net group feed} {
+  lassign $chain insts nets
+  set last_net [lindex $nets end]
+  foreach load $group {
+    set iterm [lindex $load 0]
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    disconnect_pin [get_nets [$last_net getName]] $pin_name
+    connect_pin [get_nets [$net getName]] $pin_name
+  }
+  set inst_names [lmap inst $insts {$inst getName}]
+  foreach inst $insts {
+    set inst_name [$inst getName]
+    foreach pin {A Y} {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        disconnect_pin [get_nets [[$iterm getNet] getName]] $inst_name/$pin
+      }
+    }
+    delete_instance [get_cells $inst_name]
+  }
+  foreach net_name [lmap chain_net $nets {$chain_net getName}] {
+    delete_net [get_nets $net_name]
+  }
+  foreach inst_name $inst_names {
+    if {[[ord::get_db_block] findInst $inst_name] ne "NULL"} {
+      error "clock leaf [$net getName]: the trial copy $inst_name was not removed"
+    }
+  }
+  estimate_nets [list $feed $net]
 }
 set ::clock_port_copies 0
 
@@ -298,8 +384,18 @@ proc repair_clock_leaves {limit max_span} {
   }
   puts [format "Clock leaves: %d nets split, %d buffers for %d clock pins; %d port registers kept on their drivers, %d of them on %d chains of copies" \
     [llength $nets] $count $loads_moved $port_regs_kept $::port_regs_on_copies $copies]
-  puts [format "Clock pins over %.0f ps at SS after the split, new wires estimated: %d" $limit \
-    [llength [clock_pins_over $limit]]]
+  # The new leaves and the nets that they were split from, estimated
+  set split_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_leaf_* [$inst getName]]} {
+      foreach pin {A Y} {
+        dict set split_nets [[$inst findITerm $pin] getNet] 1
+      }
+    }
+  }
+  estimate_nets [dict keys $split_nets]
+  puts [format "Clock pins over %.0f ps at SS after the split, %d nets estimated: %d" $limit \
+    [dict size $split_nets] [llength [clock_pins_over $limit]]]
 }
 
 # Hold that the repairs leave
