@@ -251,7 +251,9 @@ Alignment
 ~~~~~~~~~
 
 The errors pass three registers: one at the west edge and two along the spine. The
-tile's calibration copy passes a register in the spine above the tile, a multiplexer
+last one also holds, for each lane, whether its error is usable for either dither sign
+(see Running accumulators), so that the correlator only selects that flag by the lane's
+dither. The tile's calibration copy passes a register in the spine above the tile, a multiplexer
 along the spine that ORs the eight copies into one register at the centre, and a delay
 line of 13 registers. Both arrive in cycle *n* + 15 for the word of cycle *n*. Since
 every copy but the observed channel's is zero, the multiplexer is an OR, and every
