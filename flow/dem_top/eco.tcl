@@ -183,6 +183,9 @@ proc copy_leaf_driver {net kept max_span} {
     lassign [lindex [lsort -real -index 0 $trials] 0] offset level stages
     set feed [lindex $feeds $level]
     set chain [build_copy_chain $name $cell $feed $stages $x $y $net $group]
+    foreach changed [concat [lindex $chain 1] [list $feed $net]] {
+      dict set ::split_changed_nets $changed 1
+    }
     set offset [group_clock_offset $group]
     incr ::port_regs_on_copies [llength $group]
     puts [format "Clock leaf %s: %d port registers on %s, %d copies of %s fed from %s, group at (%.1f, %.1f), worst %.1f ps from the mean over estimated wires" \
@@ -307,6 +310,7 @@ proc remove_copy_chain {chain net group feed} {
   estimate_nets [list $feed $net]
 }
 set ::clock_port_copies 0
+set ::split_changed_nets {}
 
 proc repair_clock_leaves {limit max_span} {
   set_wire_rc -clock -resistance 4.0e-2 -capacitance 1.85e-1
@@ -384,8 +388,13 @@ proc repair_clock_leaves {limit max_span} {
   }
   puts [format "Clock leaves: %d nets split, %d buffers for %d clock pins; %d port registers kept on their drivers, %d of them on %d chains of copies" \
     [llength $nets] $count $loads_moved $port_regs_kept $::port_regs_on_copies $copies]
-  # The new leaves and the nets that they were split from, estimated
-  set split_nets {}
+  # The extracted parasitics read again, and the nets that the split changed estimated
+  # A trial leaves its feed and leaf nets estimated, and in run 49's first attempt those estimates at 40 ohm/um
+  # on the tree's trunk nets up to clk_regs, routed on M4 to M6, made the registers' clocks read late: hold
+  # repair met 336 endpoints and put 288 buffers, and scan_en still missed hold by up to 87.8 ps into SE pins
+  # with 330 ps of setup slack. So every extracted net gets its parasitics back, and only the nets of the chains
+  # kept, their feeds and leaf nets, the new leaves and the nets that they were split from are estimated.
+  set split_nets $::split_changed_nets
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clock_leaf_* [$inst getName]]} {
       foreach pin {A Y} {
@@ -393,6 +402,7 @@ proc repair_clock_leaves {limit max_span} {
       }
     }
   }
+  eco_read_extracted
   estimate_nets [dict keys $split_nets]
   puts [format "Clock pins over %.0f ps at SS after the split, %d nets estimated: %d" $limit \
     [dict size $split_nets] [llength [clock_pins_over $limit]]]
