@@ -480,6 +480,62 @@ proc mend_hold_endpoints {margin setup_margin} {
   }
 }
 
+# Slew that the repair leaves over extracted wires
+# repair_design sizes a net's driver over estimated wires, and a routed net's extraction can be far above its
+# estimate. In run 49, place3879 and place3871, two BUFx2, drove aligned_err[33] and [46] about 70 um into the
+# centre column over 33.2 and 27.9 fF of extracted wire; their far loads read 330 to 333 ps at SS against the
+# limit of 320 after the second pass, whose repair_design had found the violations and changed nothing. So the
+# third pass gives the driver of every net with a standard cell's pin over limit - margin a stronger cell of its
+# kind, a buffer BUFx6f and then BUFx12f, an inverter INVx5 and then INVx11, of the driver's own library and
+# threshold flavour, timed again after each round. Other drivers are listed and left alone.
+proc mend_slew_drivers {limit margin} {
+  set ladders {BUF {BUFx6f BUFx12f} INV {INVx5 INVx11}}
+  for {set round 1} {$round <= 2} {incr round} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $limit - $margin} {
+        continue
+      }
+      # Standard cells' pins only: the tiles' and the SRAMs' pins carry limits of their own
+      set load_cell [get_property [get_cells -of_objects $pin] liberty_cell]
+      if {$load_cell eq "" || ![string match *_ASAP7_75t_* [get_full_name $load_cell]]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        puts [format "Slew mend: %s at %.1f ps, no single driver, left alone" [get_full_name $pin] $slew]
+        continue
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [list [get_full_name $pin] $slew]
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {inst_name worst} $drivers {
+      # The timer names a Liberty cell with its library, LIBRARY/CELL
+      lassign [split [get_full_name [get_property [get_cells $inst_name] liberty_cell]] /] library cell_name
+      if {![regexp {^(BUF|INV)x[0-9a-z]+(_ASAP7_75t_[LR])$} $cell_name -> kind flavour]} {
+        puts [format "Slew mend: %s at %.1f ps, driven by %s (%s), left alone" {*}$worst $inst_name $cell_name]
+        continue
+      }
+      set ladder [dict get $ladders $kind]
+      set next [lindex $ladder [expr {[lsearch -exact [lmap size $ladder {expr {"$size$flavour"}}] $cell_name] + 1}]]
+      if {$next eq ""} {
+        puts [format "Slew mend: %s at %.1f ps, its driver %s is already %s" {*}$worst $inst_name $cell_name]
+        continue
+      }
+      replace_cell [get_cells $inst_name] [get_lib_cells $library/$next$flavour]
+      puts [format "Slew mend round %d: %s at %.1f ps, driver %s from %s to %s" $round {*}$worst $inst_name \
+        $cell_name $next$flavour]
+    }
+  }
+}
+
 # Repair
 # As at global route, scan_en is freed for the hold repair of the scan hops, the delay cells are freed and SLVT
 # is kept out.
@@ -493,6 +549,9 @@ if {$eco_pass == 1} {
 # scan_en net (32 feed_data registers and u_tile0's scan_en pin, 81 fF) reached 376 ps at SS at global route.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15
+if {$eco_pass == 3} {
+  mend_slew_drivers 320 20
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
@@ -558,25 +617,30 @@ set_thread_count 14
 # The reroute writes the stage's database
 eco_reroute $reports 14
 
-# Second pass
+# Second and third passes
 # The first pass repairs over the detailed route's extraction, with the new clock leaves and every rerouted net
 # estimated. The clock leaf buffers' input wires came out slower than estimated: after run 38's first pass, hold
 # at FF missed by 22.7 ps at cal_active[4], whose new leaf buffer clock_leaf_138930 took 76.7 ps with its wire,
 # and by up to 6.2 ps on 15 other endpoints. So the routed result is extracted and the stage runs again on it in
-# sessions of their own, without the leaf split, repairing what is left over extracted wires alone.
-if {$eco_pass == 1} {
-  set spef_files [list $reports.pass2_slow.spef $reports.pass2_fast.spef]
+# sessions of their own, without the leaf split, repairing what is left over extracted wires alone. The second
+# pass's reroute can leave a few misses of its own: in run 49, hold at FF by 0.8 ps on a scan hop whose wires it
+# had rerouted, and the slew of two nets that repair_design left alone. So a third pass, which also mends the
+# slew by the drivers' size, runs on its result in the same way. A pass that touches no net ends the stage.
+if {$eco_pass < 3} {
+  set next_pass [expr {$eco_pass + 1}]
+  set next_reports [file rootname $::env(STAGE_OUT)].pass$next_pass
+  set spef_files [list ${next_reports}_slow.spef ${next_reports}_fast.spef]
   set threads $::env(NUM_CORES)
   exec env STAGE_IN=$::env(STAGE_OUT) SPEF_FILES=$spef_files openroad -no_init -no_splash -exit -threads $threads \
-    [file join [file dirname [info script]] rcx.tcl] >& $reports.pass2_rcx.log
-  set log $reports.pass2.log
-  puts "ECO: second pass over the routed result, log in $log"
-  exec env ECO_PASS=2 STAGE_IN=$::env(STAGE_OUT) SLOW_SPEF=[lindex $spef_files 0] FAST_SPEF=[lindex $spef_files 1] \
-    openroad -no_init -no_splash -exit -threads $threads [info script] >& $log
+    [file join [file dirname [info script]] rcx.tcl] >& ${next_reports}_rcx.log
+  set log $next_reports.log
+  puts "ECO: pass $next_pass over the routed result, log in $log"
+  exec env ECO_PASS=$next_pass STAGE_IN=$::env(STAGE_OUT) SLOW_SPEF=[lindex $spef_files 0] \
+    FAST_SPEF=[lindex $spef_files 1] openroad -no_init -no_splash -exit -threads $threads [info script] >& $log
   set channel [open $log]
   foreach line [split [read $channel] \n] {
-    if {[regexp {^(Routed top|worst slack|tns|\[INFO RSZ-00(3[2-9]|4[0-9]|9[0-9])\]|ECO)} $line]} {
-      puts "pass 2: $line"
+    if {[regexp {^(Routed top|worst slack|tns|\[INFO RSZ-00(3[2-9]|4[0-9]|9[0-9])\]|ECO|Slew mend|Hold mend|pass)} $line]} {
+      puts "pass $next_pass: $line"
     }
   }
   close $channel
