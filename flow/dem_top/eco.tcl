@@ -160,39 +160,104 @@ proc copy_leaf_driver {net kept max_span} {
   set copies 0
   foreach group [clock_leaf_groups $far [um $max_span]] {
     incr copies
-    set name clock_port_copy_[incr ::clock_port_copies]
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    # Up the tree from the driver's input, until the worst register has passed its best by 30 ps
-    set trials {}
-    set best Inf
-    for {set level 0} {$level < [llength $feeds]} {incr level} {
-      set feed [lindex $feeds $level]
-      set stages [copy_stages $feed $x $y]
-      set chain [build_copy_chain ${name}_t$level $cell $feed $stages $x $y $net $group]
-      set offset [group_clock_offset $group]
-      remove_copy_chain $chain $net $group $feed
-      lappend trials [list $offset $level $stages]
-      puts [format "Clock leaf %s: %s trial %d, %d copies fed from %s, worst %.1f ps from the mean" \
-        [$net getName] $name $level $stages [$feed getName] $offset]
-      set best [expr {min($best, $offset)}]
-      if {$best < 5 || $offset > $best + 30} {
-        break
-      }
-    }
-    lassign [lindex [lsort -real -index 0 $trials] 0] offset level stages
-    set feed [lindex $feeds $level]
-    set chain [build_copy_chain $name $cell $feed $stages $x $y $net $group]
-    foreach changed [concat [lindex $chain 1] [list $feed $net]] {
-      dict set ::split_changed_nets $changed 1
-    }
-    set offset [group_clock_offset $group]
-    incr ::port_regs_on_copies [llength $group]
-    puts [format "Clock leaf %s: %d port registers on %s, %d copies of %s fed from %s, group at (%.1f, %.1f), worst %.1f ps from the mean over estimated wires" \
-      [$net getName] [llength $group] $name $stages [$driver_inst getName] [$feed getName] [dbu $x] [dbu $y] \
-      $offset]
+    copy_port_group clock_port_copy_[incr ::clock_port_copies] $net $driver_inst $cell $feeds $group
   }
   return $copies
+}
+
+# One group of port registers on a chain of copies named name, taken off the leaf net net
+proc copy_port_group {name net driver_inst cell feeds group} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+  # Up the tree from the driver's input, until the worst register has passed its best by 30 ps
+  set trials {}
+  set best Inf
+  for {set level 0} {$level < [llength $feeds]} {incr level} {
+    set feed [lindex $feeds $level]
+    set stages [copy_stages $feed $x $y]
+    set chain [build_copy_chain ${name}_t$level $cell $feed $stages $x $y $net $group]
+    set offset [group_clock_offset $group]
+    remove_copy_chain $chain $net $group $feed
+    lappend trials [list $offset $level $stages]
+    puts [format "Clock leaf %s: %s trial %d, %d copies fed from %s, worst %.1f ps from the mean" \
+      [$net getName] $name $level $stages [$feed getName] $offset]
+    set best [expr {min($best, $offset)}]
+    if {$best < 5 || $offset > $best + 30} {
+      break
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $trials] 0] offset level stages
+  set feed [lindex $feeds $level]
+  set chain [build_copy_chain $name $cell $feed $stages $x $y $net $group]
+  foreach changed [concat [lindex $chain 1] [list $feed $net]] {
+    dict set ::split_changed_nets $changed 1
+  }
+  set offset [group_clock_offset $group]
+  incr ::port_regs_on_copies [llength $group]
+  puts [format "Clock leaf %s: %d port registers on %s, %d copies of %s fed from %s, group at (%.1f, %.1f), worst %.1f ps from the mean over estimated wires" \
+    [$net getName] [llength $group] $name $stages [$driver_inst getName] [$feed getName] [dbu $x] [dbu $y] \
+    $offset]
+}
+
+# Port registers far from the mean on the routed tree (third pass)
+# A port register that no split leaf carries keeps the tree's arrival, and the west edge lies far from the
+# trunk: after run 49's second pass, sign-off read obs_chan[2] 99.5 ps after the port registers' mean at SS (at
+# most 55.6 ps), on a leaf that the split had left alone. So the third pass, over the second's extraction, takes
+# every port register more than limit ps from the mean arrival at SS or FF off its leaf, in groups that span at
+# most max_span um, onto a chain of copies of the leaf's driver, chosen as for the split. A leaf not driven by a
+# buffer is listed and left alone.
+proc repair_port_skew {limit max_span} {
+  set_wire_rc -clock -resistance 4.0e-2 -capacitance 1.85e-1
+  set block [ord::get_db_block]
+  set port_regs [port_registers]
+  set sta_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set ::sta_clock_pins $sta_pins
+  set register_pins [lmap pin [all_registers -clock_pins -clock clk] {
+    expr {[string match */CLK [get_full_name $pin]] ? $pin : [continue]}
+  }]
+  set ::clock_means [dict create slow [mean_arrival $register_pins slow] fast [mean_arrival $register_pins fast]]
+  puts [format "Port skew: mean clock arrival of %d registers on clk: %.1f ps at SS, %.1f ps at FF" \
+    [llength $register_pins] [dict get $::clock_means slow] [dict get $::clock_means fast]]
+  set far {}
+  dict for {name unused} $port_regs {
+    # Flip-flops only: a clock gate on a port path carries a whole gated branch with it
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || ![dict exists $sta_pins $iterm] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    # Registers on ring_clk have no arrival on clk, and their own mean
+    if {[catch {clock_offset [dict get $sta_pins $iterm]} offset] || $offset <= $limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend far [$iterm getNet] [list $iterm $x $y]
+    puts [format "Port skew: %s %.1f ps from the mean, on %s" $name $offset [[$iterm getNet] getName]]
+  }
+  set copies 0
+  dict for {net loads} $far {
+    set driver [output_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "Port skew: [$net getName] is not driven by a buffer, and its registers are left on it"
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set feeds [copy_feed_nets $driver_inst]
+    set cell [get_property [get_cells -quiet [$driver_inst getName]] liberty_cell]
+    foreach group [clock_leaf_groups $loads [um $max_span]] {
+      copy_port_group port_skew_copy_[incr copies] $net $driver_inst $cell $feeds $group
+    }
+  }
+  # As at the start of the stage, estimated and then extracted: with only the extraction read again, repair_design
+  # stopped with EST-0104 (inconsistent parasitics state)
+  estimate_parasitics -placement
+  eco_read_extracted
+  estimate_nets [dict keys $::split_changed_nets]
+  puts [format "Port skew: %d port registers over %.0f ps, %d chains of copies" [llength [concat {*}[dict values $far]]] \
+    $limit $copies]
 }
 
 # Estimates of the nets that a trial changes, and the delays made invalid so that the timer reads them
@@ -542,6 +607,9 @@ proc mend_slew_drivers {limit margin} {
 global_route -start_incremental
 if {$eco_pass == 1} {
   repair_clock_leaves 60 30
+}
+if {$eco_pass == 3} {
+  repair_port_skew 45 30
 }
 # The slew repair works to 15% under the limit, since the nets that it buffers are timed over estimated wires
 # until they are routed: of the nine nets buffered in run 28, three came back over the limit after the reroute.
