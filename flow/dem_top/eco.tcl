@@ -608,7 +608,7 @@ global_route -start_incremental
 if {$eco_pass == 1} {
   repair_clock_leaves 60 30
 }
-if {$eco_pass == 3} {
+if {$eco_pass >= 3} {
   repair_port_skew 45 30
 }
 # The slew repair works to 15% under the limit, since the nets that it buffers are timed over estimated wires
@@ -617,7 +617,7 @@ if {$eco_pass == 3} {
 # scan_en net (32 feed_data registers and u_tile0's scan_en pin, 81 fF) reached 376 ps at SS at global route.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15
-if {$eco_pass == 3} {
+if {$eco_pass >= 3} {
   mend_slew_drivers 320 20
 }
 set_case_analysis 0 [get_ports scan_en]
@@ -656,6 +656,18 @@ set large_delay_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_
 set_dont_use $large_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 60
 unset_dont_use $large_delay_cells
+# From the third pass on, the hold mend reads the extraction again first, with only the nets that the repairs
+# changed estimated. The hold repair re-estimates the nets that it visits: in run 49's fourth pass it read the
+# scan hop into u_correlator.u_accumulators.running[1][107]/SI at +3.2 ps once it had estimated it, with nothing
+# changed, after -1.0 ps over the extraction, and so did the mend.
+# A changed net whose name the timer does not resolve keeps its extraction.
+if {$eco_pass >= 3} {
+  estimate_parasitics -placement
+  eco_read_extracted
+  estimate_nets [lmap net [eco_touched_nets] {
+    expr {[llength [get_nets -quiet [$net getName]]] == 1 ? $net : [continue]}
+  }]
+}
 mend_hold_endpoints $::env(HOLD_MARGIN) 40
 unset_clock_uncertainty -hold [get_pins u_tile*/clk]
 set_case_analysis 0 [get_ports scan_en]
@@ -693,8 +705,10 @@ eco_reroute $reports 14
 # sessions of their own, without the leaf split, repairing what is left over extracted wires alone. The second
 # pass's reroute can leave a few misses of its own: in run 49, hold at FF by 0.8 ps on a scan hop whose wires it
 # had rerouted, and the slew of two nets that repair_design left alone. So a third pass, which also mends the
-# slew by the drivers' size, runs on its result in the same way. A pass that touches no net ends the stage.
-if {$eco_pass < 3} {
+# slew by the drivers' size and the port registers' skew, runs on its result in the same way, and a fourth on the
+# third's: run 49's third pass met the same scan hop at -0.8 ps, read it mended after moving four port registers
+# onto chains of copies, and its reroute left it at -1.0 ps. A pass that touches no net ends the stage.
+if {$eco_pass < 4} {
   set next_pass [expr {$eco_pass + 1}]
   set next_reports [file rootname $::env(STAGE_OUT)].pass$next_pass
   set spef_files [list ${next_reports}_slow.spef ${next_reports}_fast.spef]
