@@ -115,4 +115,7 @@ violations.
     commit ddd8fc5             run (FAIL: slack,
                                electrical, clocks;
                                open: lvs)
+49  top from synthesis on      GDS; sign-off run    +42.7     0        −1.0 FF    0         0      93,709 (die)    correlator timing
+    ec6bb53, ECO in four       after pass 3 (FAIL:
+    passes (68b04d1)           slack; stopped)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

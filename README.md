@@ -25,35 +25,25 @@ cannot hold the correlator. The RTL, the reference model, the bench and the docu
 on main describe the mended design, and the bench passes on it (12 of 12 runs, with
 three runs widened for the new cases, which fail on the correlator of release 1.1).
 
-The mended design's layout is **not signed off**. It was laid out from synthesis in an
-empty `build/` (runs 47 and 48, [runs/21-correlator-mend.rst](runs/21-correlator-mend.rst)):
+The mended design's layout is **not signed off**. Run 49 laid the top out again from
+synthesis ([runs/22-correlator-timing.rst](runs/22-correlator-timing.rst)), after an RTL
+change for timing (commit ec6bb53: `u_obs_input` registers each lane's usable flags with
+the error, so only a select by the dither is left on the path into the dumped sum) and
+changes to the ECO stage, which now runs up to four passes:
 
-- `dem_tile`: unchanged, and the same figures as before; `SIGNOFF PASS` in its whole run
-  and in `signoff run --release` (run 48).
-- `dem_top`: `SIGNOFF FAIL` in its whole run (run 48), on slack, electrical and clocks,
-  with the `tool:` well item open as before:
-  - setup at SS, −55.7 ps, from `aligned_err[25]` into `u_correlator.dump_value[35]`.
-    The new usable test lies on the path from the error register to the dumped sum,
-    which reaches the correlator on a long net (`wire10015`, 98 ps) against 131 ps of
-    clock skew. The ECO's second pass sized it to +8.1 ps over estimated wires, and its
-    reroute gave that back;
-  - data slew, 10 pins over 320 ps at SS, worst 385 ps at `_13267_/B` on that net,
-    which the repair could not buffer;
-  - port skew, `obs_chan[1]` 114 ps from the port registers' mean at SS (at most
-    55.6 ps);
-  - hold in `shift` at FF, −29.2 ps, `scan_en` into the `SE` pins of six port and reset
-    registers (`u_reset_dist.spine_rst_n` and others), which the ECO's clock-leaf split
-    put on later leaves. Its estimate of the new clock wires leaves out the new branches
-    (a weakness listed below), so the second pass met up to −54.5 ps of hold there and
-    could not repair the `SE` paths.
-- Own checks on run 48: flat timing fails on the same setup path (hold +3.2 ps at FF,
-  +4.3 ps across the tiles' edges), and the floorplan rules find 9 of the correlator's
-  registers outside the centre column; gated flops, SLVT share, scan shift, latency,
-  the power ratios and the tiles' well taps pass.
-- The next step is an RTL change for timing, not a flow setting: the error register's
-  stage (`u_obs_input`) should also register the two usable flags of each lane from the
-  error before it, so that only a select by the dither sign is left on the path, and the
-  top laid out again. Neither has been made yet.
+- `dem_tile`: unchanged; `SIGNOFF PASS` in its whole run and in `signoff run --release`
+  (run 48, the same build).
+- `dem_top`, run 49 after the ECO's third pass: setup +42.7 ps at SS; the whole
+  sign-off run, stopped after its clocks item, passed electrical (slew), clocks (port
+  skew) and every other item it reached, and failed slack on one scan hop alone: hold
+  −1.0 ps at FF from `u_correlator.dump_value[31]` into
+  `u_correlator.u_accumulators.running[1][107]/SI` (DRC was not reached).
+- The ECO's fourth pass put a delay cell at that `SI` pin and rerouted 4 nets without a
+  violation (commit 68b04d1); the flow's own final timing then reads setup +42.4 ps at
+  SS and hold +7.8 ps at SS and +3.8 ps at FF in both modes. No sign-off run, own check,
+  `make views` or release bar has been run on that result yet; that is the next step.
+- Run 49's later ECO passes were run by hand, with the commands the stage issues, on the
+  stage's own database (the record says how); a clean build runs all four in one stage.
 
 Release 1.1 (commit 597c018, run 46, [runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst))
 is therefore the last layout with sign-off figures: tile `SIGNOFF PASS`, top `SIGNOFF
@@ -62,8 +52,8 @@ R20 describe. The `tool:` item stays open: sign-off's well check at the top read
 tiles' n-wells but not their taps (2,184 n-wells without a tap, a row in
 `signoff/pending`, tried again on runs 41, 42, 43, 45, 46 and 48). `make tile-wells` stands in and passes.
 
-The table gives run 48, the mended design on commit ddd8fc5 (the commits after it change
-records and documents alone), where the run measured it. Figures that rest on the SRAMs'
+The table gives run 48, the mended design on commit ddd8fc5, where the run measured it;
+run 49's figures are in the status above and its record. Figures that rest on the SRAMs'
 typical-only model, or on parasitics estimated from placement, are marked as estimates.
 
 | target | limit | measured | source |
@@ -136,12 +126,13 @@ Closed:
   and whose `_min` views, read by the top's repair and report stages, give its min ones:
   clock tree and global route with hold repaired for the functional endpoints before the
   scan hops and 100 ps of setup slack kept on the loads that it delays, detailed route
-  without violation, the ECO stage in two passes (clock leaf split, port registers far
-  from their leaf's driver on a chain of copies fed one stage up, setup repaired again
-  after the hold buffers, a last hold repair with the two smallest delay cells),
-  extraction and GDS; its whole sign-off run passes all but the `tool:` item on the
-  correlator of release 1.1 (runs 42, 43, 45 and 46), and fails on the mended one
-  (run 48, see Status);
+  without violation, the ECO stage in up to four passes (clock leaf split, port
+  registers on chains of clock copies chosen by timing, setup repaired again after the
+  hold buffers, a last hold repair with the two smallest delay cells and a delay cell at
+  each endpoint still short; from the third pass, stronger drivers for nets over the
+  slew limit and port registers moved toward the mean, over extraction), extraction and
+  GDS; its whole sign-off run passes all but the `tool:` item on the correlator of
+  release 1.1 (runs 42, 43, 45 and 46); on the mended one see Status (runs 48, 49);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing,
   the floorplan rules and the tile's well taps in the top's GDS; all pass on the final
@@ -154,16 +145,15 @@ Closed:
   lists `signoff dem_top` as its one failed part, for the `tool:` item; release 1.1 is
   declared on it, as release 1.0 was on run 43 (commit ac63bc9, 163 minutes);
 - CI passed on a clean clone of commit ac63bc9 in 9.2 minutes, of commit 2dd8836 in
-  12.3 minutes, of commit 8b5ffd1 in 9.4 minutes and of commit 8fa31f9, the mended
-  correlator with its record, in 14.5 minutes (`.ci/run`).
+  12.3 minutes, of commit 8b5ffd1 in 9.4 minutes, of commit 8fa31f9, the mended
+  correlator with its record, in 14.5 minutes, and of commit 68b04d1 in 28.4 minutes at
+  low priority beside a reroute (`.ci/run`).
 
 Open:
 
-- the mended design's top: setup, data slew, port skew and `shift` hold fail in its
-  whole sign-off run (run 48, see Status), and of the own checks flat timing (the same
-  setup) and the floorplan rules (9 `prior_err` registers of the correlator placed
-  outside the centre column, toward the error's source) fail; the fix is an RTL change
-  for timing and a new layout;
+- the mended design's top: run 49 after the ECO's third pass fails only hold at FF by
+  1.0 ps on one scan hop; the fourth pass mends it, and its result has not been signed
+  off, nor its own checks, views and release bars run (see Status);
 - sign-off's well check at the top (`tool:`), as above: 2,184 n-wells read without a tap,
   because the command traces each tile as a black box without its taps; `signoff run
   --release` on release 1.1's top reads `SIGNOFF FAIL` on it alone (run 46). `make
@@ -171,12 +161,14 @@ Open:
 
 Known weaknesses, seen and not acted on (records in [runs/18-min-views.rst](runs/18-min-views.rst),
 [runs/19-clean-signoff.rst](runs/19-clean-signoff.rst) and
-[runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst) and [runs/21-correlator-mend.rst](runs/21-correlator-mend.rst)):
+[runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst), [runs/21-correlator-mend.rst](runs/21-correlator-mend.rst) and [runs/22-correlator-timing.rst](runs/22-correlator-timing.rst)):
 
-- the ECO's estimate of new clock wires keeps the extracted parasitics of a net whose pins
-  change, so a new branch on an existing net is left out of it; in run 48 this put
-  `obs_chan[1]` 114 ps from the mean at SS and left `shift` hold
-  at −29.2 ps, so it is no longer only a weakness but a cause of the open items;
+- the ECO times its new clock chains and split leaves over per-net estimates at
+  40 Ω/µm; in run 49 the first pass read the west edge's port registers 17.9 ps from the
+  mean and the extraction read `obs_chan[2]` 99.5 ps off (on a leaf it had not touched),
+  so port skew rests on the later passes, which time over extraction; the hold repair
+  re-estimates the nets it visits, which hid a −1.0 ps hop until the mend read the
+  extraction again (fourth pass);
 - the tiles' views read hold at the tiles' inputs up to 6.4 ps better than flat timing
   (run 45); the ECO now repairs those paths with 10 ps of extra margin (commit c8bc0ce),
   which run 48 applied but which has not yet been seen on a passing layout;
