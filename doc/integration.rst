@@ -13,8 +13,9 @@ repeated here.
 
 These notes describe the design with the mended correlator (design review R19 and R20),
 whose ports, pins, clocks and views are those of release 1.1 (commit 597c018). Its layout
-(run 48 of the run record) is not signed off: the top misses setup at SS, data slew,
-port skew and hold in ``shift`` (Known limitations, below). Figures of the block's
+(run 49 of the run record) is not signed off: the top's last sign-off run read hold at
+FF 1.0 ps short on one scan hop, which a later ECO pass mends, and that result has not
+been signed off (Known limitations, below). Figures of the block's
 clocks, drop and power therefore come from release 1.1's build, run 46, where the text
 names it, and the tile's from either, since the tile is the same.
 
@@ -496,12 +497,12 @@ Known limitations
   inside the tiles are not in the top's slack. Flat timing (``make flat-timing``) reads
   both levels' netlists together, with one SPEF in which each net that crosses a tile's
   edge is joined from its two pieces, to cover the boundary.
-- The mended design is not signed off at the top. Its whole sign-off run (run 48) fails
-  setup at SS by 55.7 ps on the error's path into the correlator's dumped sum, data slew
-  on that net (385 ps against 320 ps), port skew at ``obs_chan[1]`` (114 ps against
-  55.6 ps at SS) and hold in ``shift`` at FF by 29.2 ps (``scan_en`` into six ``SE``
-  pins). A chip must not take this layout. Release 1.1's layout reads ``SIGNOFF OPEN``
-  (run 46), but its correlator has the faults of R19 and R20.
+- The mended design is not signed off at the top. Its sign-off run of run 49, after the
+  ECO's third pass, failed hold at FF by 1.0 ps on the scan hop into
+  ``u_correlator.u_accumulators.running[1][107]/SI`` and passed slew and port skew; the
+  fourth pass mends the hop, and its result has had no sign-off run. A chip must not take
+  this layout until it does. Release 1.1's layout reads ``SIGNOFF OPEN`` (run 46), but
+  its correlator has the faults of R19 and R20.
 - At both, sign-off's well check cannot see the tiles' taps at the top;
   ``make tile-wells`` checks them in the block's GDS instead.
 - Each clock-to-output arc of a Liberty view is one table. The max view gives the
