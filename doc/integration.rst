@@ -12,12 +12,9 @@ Licorice-DEM specification and the Licorice-DEM interface, and the port tables a
 repeated here.
 
 These notes describe the design with the mended correlator (design review R19 and R20),
-whose ports, pins, clocks and views are those of release 1.1 (commit 597c018). Its layout
-(run 49 of the run record) is not signed off: the top's last sign-off run read hold at
-FF 1.0 ps short on one scan hop, which a later ECO pass mends, and that result has not
-been signed off (Known limitations, below). Figures of the block's
-clocks, drop and power therefore come from release 1.1's build, run 46, where the text
-names it, and the tile's from either, since the tile is the same.
+whose ports, pins, clocks and views are those of release 1.1 (commit 597c018). Its
+layout is run 49 of the run record, and the figures below are that layout's unless the
+text names another run; the tile is the same as in release 1.1.
 
 Outline and pins
 ----------------
@@ -133,7 +130,7 @@ Inside the block one tree runs from ``clk`` to the tiles, whose clock pins are i
 middle of their north edges, to the SRAMs and to the top's registers. ``ring_clk`` has
 a small tree of its own. The chip needs the trees' insertion delay, because the port
 budgets below are counted from the mean clock arrival at the block's registers and not
-from the ``clk`` pin. On the routed block (run 46 of the run record, extracted):
+from the ``clk`` pin. On the routed block (sign-off's whole run of run 49, extracted):
 
 .. list-table::
    :header-rows: 1
@@ -144,18 +141,18 @@ from the ``clk`` pin. On the routed block (run 46 of the run record, extracted):
      - TT
      - FF
    * - ``clk``
-     - 721 ps
-     - 535 ps
-     - 430 ps
+     - 700 ps
+     - 523 ps
+     - 421 ps
    * - ``ring_clk``
-     - 458 ps
-     - 346 ps
-     - 284 ps
+     - 454 ps
+     - 348 ps
+     - 288 ps
 
-At SS the top's own registers on ``clk`` are clocked at 672 to 818 ps, the tiles' clock
-pins at 379 to 391 ps with 343 ps of insertion inside each tile, and the SRAMs at 728 to 735 ps.
-The port registers lie within 55.6 ps of the mean at every corner (50.0 ps at SS, 46.6 ps at
-TT and 45.6 ps at FF, at ``obs_chan[1]``).
+At SS the top's own registers on ``clk`` are clocked at 657 to 835 ps, the tiles' clock
+pins at 352 to 368 ps with 343 ps of insertion inside each tile, and the SRAMs at 696 to
+705 ps. The port registers lie within 55.6 ps of the mean at every corner (37.8 ps at SS,
+32.6 ps at TT and 31.4 ps at FF, at ``feed_data[64]`` and ``feed_data[63]``).
 
 The ring reaches the core only through two-flop synchronizers. The block's constraints
 bound these crossings, and the scan hop from ``clk`` into the ring segment, to one core
@@ -409,11 +406,11 @@ copy in ``signoff/dem_top.bumps.toml``. Sign-off feeds the grid at those points 
 the top's configuration includes the file, and otherwise feeds the M9 pins over their
 whole length. The routed tile drops 0.33% on ``VDD`` and 0.34% on ``VSS`` in its own
 sign-off run, with 14.87 mW at TT on the ``workload`` run (run 25). The routed top drops
-0.95% on ``VDD`` and 1.09% on ``VSS`` (run 46); its floorplan leaves the rows on the
+0.92% on ``VDD`` and 1.14% on ``VSS``; its floorplan leaves the rows on the
 tiles' edges out over the tiles, so that no rail lies there (run 28 had dropped 8.06% on
-such a rail). At TT on the bench's full load the block takes 128.2 mW in its standard
-cells and 138.4 mW with the SRAMs, whose share is an estimate (``make power-reports``,
-gate-level activity, extracted parasitics, run 46); idle it takes 4.5% and with two
+such a rail). At TT on the bench's full load the block takes 128.3 mW in its standard
+cells and 138.5 mW with the SRAMs, whose share is an estimate (``make power-reports``,
+gate-level activity, extracted parasitics); idle it takes 4.6% and with two
 channels calibrating 31.3% of the standard cells' full load.
 
 What the chip provides
@@ -497,14 +494,9 @@ Known limitations
   inside the tiles are not in the top's slack. Flat timing (``make flat-timing``) reads
   both levels' netlists together, with one SPEF in which each net that crosses a tile's
   edge is joined from its two pieces, to cover the boundary.
-- The mended design is not signed off at the top. Its sign-off run of run 49, after the
-  ECO's third pass, failed hold at FF by 1.0 ps on the scan hop into
-  ``u_correlator.u_accumulators.running[1][107]/SI`` and passed slew and port skew; the
-  fourth pass mends the hop, and its result has had no sign-off run. A chip must not take
-  this layout until it does. Release 1.1's layout reads ``SIGNOFF OPEN`` (run 46), but
-  its correlator has the faults of R19 and R20.
-- At both, sign-off's well check cannot see the tiles' taps at the top;
-  ``make tile-wells`` checks them in the block's GDS instead.
+- Sign-off reads the top ``SIGNOFF OPEN`` on one item: its well check cannot see the
+  tiles' taps at the top, and ``make tile-wells`` checks them in the block's GDS instead.
+  Every other item passes.
 - Each clock-to-output arc of a Liberty view is one table. The max view gives the
   block's max arrivals and the ``_min`` view its min arrivals (at the tile's
   ``cal_sel[3]`` at FF, 248.6 and 237.0 ps at the SDC's 5.4 fF). A level above that reads
@@ -514,5 +506,4 @@ Known limitations
   views read hold into the top 4 to 7 ps worse than flat timing does, and the max views
   read hold at the tile's inputs up to 6.4 ps better (run 45): a level above that repairs
   hold into the tiles through the views should keep that much margin at their clock
-  pins. The top's ECO stage now keeps 10 ps; release 1.1 kept 4 ps, and flat timing
-  read +0.6 ps there at FF (run 46).
+  pins. The top's ECO stage keeps 10 ps, and flat timing reads +12.2 ps there at FF.

@@ -52,11 +52,17 @@ How the layout was made
 Synthesis to the ECO's second pass ran under ``make signoff-top-flow`` with the ECO of
 commit 50b6c34. The third and fourth passes were added after it, and each was run by
 hand on the stage's database with the commands that the stage issues for it (the
-extraction with ``rcx.tcl``, then ``eco.tcl`` with ``ECO_PASS``). The first two passes
-are the same code in the later commits, and the flow repeats exactly at its fixed
-thread counts, so a clean build runs them to the same database and then the later
-passes. The stage's content stamp was written again for the final script, and ``make
-signoff-top-flow`` then built the final database, GDS, extraction and timing.
+extraction with ``rcx.tcl``, then ``eco.tcl`` with ``ECO_PASS``), the third with the
+stage's code of commit f4b8f3e and the fourth with that of commit 68b04d1. The stage's
+content stamp was written again for the final script, and ``make signoff-top-flow`` then
+built the final database, GDS, extraction and timing.
+
+The stage of commit 68b04d1 reads the extraction again ahead of the hold mend from the
+third pass on, so a build at that commit does in the third pass what run 49 did in its
+fourth: the ECO stage run under ``make`` from run 49's routed database (run 50, below)
+gave the same first and second passes, line for line in their logs and with the same
+rerouted nets, and in its third pass put the same HB1xp67 at the same ``SI`` pin, after
+which its nets and layout differ from run 49's.
 
 The first attempt of the ECO (commit 865ded5) was stopped in its first reroute: its
 trial chains left the tree's trunk nets up to ``clk_regs`` estimated at 40 Ω/µm, and the
@@ -131,17 +137,73 @@ sign-off) reads:
    shift SS   worst slack max 340.63                  worst slack min  7.78
    shift FF   worst slack max 649.41                  worst slack min  3.82
 
-No whole sign-off run, own check, ``make views`` or release bar was run on
-that result. The top's layout of run 49 is therefore **not signed off**. The own checks
-that ran on the second pass's result before they were stopped (gated flops 99.7%, SLVT
-0.03%, scan shift of the tile's chains) passed; the others were not run to the end.
+The whole sign-off run of that result (``-j 10``, ``--record``) passed every item but
+two: ``levels``, since the tile's release run of run 48 predates the RTL change of
+ec6bb53, and the ``tool:`` well item of LVS. The tile's release run was made again on
+the same tile (``SIGNOFF PASS``, 28 items), and a second whole run of the top (``-v``)
+read the figures below.
+
+.. code-block:: none
+
+   SIGNOFF OPEN dem_top (not signed off): 28 passed; open: lvs; not applicable: frozen,
+                antenna, rebuilt, faults, record
+   slack     setup SS +42.42 ps (u_correlator.slot_hot[17] into dump_value[17]),
+             TT +215.80, FF +265.07; shift SS +340.63
+             hold SS +15.82 ps, TT +11.85, FF +3.82, the same in shift
+   clocks    clock slew 55.4 ps at TT (prior_sel[53]); port skew 37.8 ps SS, 32.6 TT,
+             31.4 FF (feed_data[64], [63]); mean clk arrival 700.4, 522.6, 421.1 ps
+   electrical  data slew 0 pins over, worst 301.2 ps at SS (_11087_/Y)
+   drc       0 errors in 258 rules on 198 of 986 windows; 207,629 markers in 19 rules
+             that stock blocks break too
+   ir        VDD 0.92%, VSS 1.14%
+   power     146.85 mW at TT (the SRAMs' share an estimate)
+   bench 16 of 16, gatesim 24 of 24, coverage 99.33% lines, 99.17% branches,
+   mutants 28 of 30 (20 of 20 in control), equiv, rtl, routing, grid, crossings passed
+   lvs       OPEN: wells, the tool: row (2,184 n-wells read without the tiles' taps)
+
+``signoff run --release`` on the top read ``SIGNOFF FAIL`` on the open ``lvs`` item alone,
+as for release 1.1; the other 29 items passed, among them the release bars' ``record``
+(18 of 18 figures as recorded by the whole run) and ``levels`` (the tile's release run).
+The tile's release run, made again because the top's RTL had changed since its last one,
+read ``SIGNOFF PASS`` (28 items) with the figures of run 48.
+
+Own checks on the final databases (``make -k CHECK_STAGE=final`` with the targets that
+``make signoff`` runs), all passed:
+
+.. code-block:: none
+
+   gated flops     31,395 of 31,494 (99.7%); tile 3,450 of 3,454
+   SLVT share      73 of 287,684 cells (0.03%)
+   scan shift      36 of 36 chains
+   power reports   full load 128.31 mW standard cells, 138.53 mW with the SRAMs
+                   (estimate); idle 4.6%, two channels 31.3%
+   latency lanes   8 cycles in all 32 lanes
+   flat timing     setup +42.4 ps SS (+112.9 across tile edges); hold +15.7 ps SS,
+                   +3.8 ps FF (+15.7 and +12.2 across tile edges)
+   floorplan rules passed; 0 of 3,770 named correlator cells outside the centre column
+   tile wells      273 of 273 n-wells reach one of the tile's 1,640 taps
+   four-state      2,501 cycles after reset with every output known; lane clocks
+                   held in 5,444 tile cycles
+
+``make views`` wrote both levels' views from the final databases: GDS, LEF, netlist,
+Liberty and ``_min`` Liberty and SPEF at SS, TT and FF, and the resolved SDC of each mode,
+whose second reading matched the mode's SDC (top ``func`` setup +42.42 ps, hold +15.82 ps;
+``shift`` +340.63 ps and +15.82 ps).
 
 CI passed on a clean clone of commit 68b04d1 (``.ci/run``, 28.4 minutes at low priority
 beside the fourth pass's reroute).
 
+Run 50: the ECO stage under make
+--------------------------------
+
+The ECO stage was run under ``make`` at commit 9d6dacf on a copy of run 49's build up
+to its detailed route, whose content stamps match that commit, so that make started at
+the ECO stage. Its first and second passes gave run 49's logs line for line and the
+same rerouted nets. Its third pass put the HB1xp67 at
+``u_correlator.u_accumulators.running[1][107]/SI`` that run 49 put in its fourth, and
+rerouted 75 nets where run 49's third pass rerouted 73.
+
 What is left
 ------------
 
-A whole sign-off run of the top on the fourth pass's result, with ``--record``, the own
-checks, ``make views`` and the release bars. A clean build runs the ECO's four passes in
-one stage.
+Nothing for the top's timing. The ``tool:`` well item stays open, as for release 1.1.

@@ -115,7 +115,8 @@ violations.
     commit ddd8fc5             run (FAIL: slack,
                                electrical, clocks;
                                open: lvs)
-49  top from synthesis on      GDS; sign-off run    +42.7     0        −1.0 FF    0         0      93,709 (die)    correlator timing
-    ec6bb53, ECO in four       after pass 3 (FAIL:
-    passes (68b04d1)           slack; stopped)
+49  top from synthesis on      GDS, whole sign-off  +42.4     0        +3.8 (FF)  0         0      93,709 (die)    correlator timing
+    ec6bb53, ECO in four       run and release
+    passes (68b04d1)           bars (OPEN: lvs,
+                               ``tool:``)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

@@ -18,16 +18,16 @@ dem_tile,wire_length_um,162566
 dem_top,bench_latency_cycles,8
 dem_top,bench_latency_spread_cycles,0
 dem_top,bench_samples_per_cycle,4
-dem_top,cell_area_um2,3447.98
+dem_top,cell_area_um2,3449.86
 dem_top,core_area_um2,93399.8
 dem_top,die_area_um2,93709.1
 dem_top,excepted_endpoints,46
 dem_top,exceptions,9
-dem_top,hold_slack_ns,0.003497
+dem_top,hold_slack_ns,0.003816
 dem_top,max_delays_ns,11.111
 dem_top,period_ns,1.111
-dem_top,power_mw,146.754
-dem_top,setup_slack_ns,0.01378
-dem_top,synth_cells,16441
-dem_top,timed_endpoints,23254
-dem_top,wire_length_um,267233
+dem_top,power_mw,146.846
+dem_top,setup_slack_ns,0.042418
+dem_top,synth_cells,15512
+dem_top,timed_endpoints,23457
+dem_top,wire_length_um,264361
