@@ -13,7 +13,7 @@ repeated here.
 
 These notes describe the design with the mended correlator (design review R19 and R20),
 whose ports, pins, clocks and views are those of release 1.1 (commit 597c018). Its
-layout is run 49 of the run record, and the figures below are that layout's unless the
+layout is run 50 of the run record, and the figures below are that layout's unless the
 text names another run; the tile is the same as in release 1.1.
 
 Outline and pins
@@ -130,7 +130,7 @@ Inside the block one tree runs from ``clk`` to the tiles, whose clock pins are i
 middle of their north edges, to the SRAMs and to the top's registers. ``ring_clk`` has
 a small tree of its own. The chip needs the trees' insertion delay, because the port
 budgets below are counted from the mean clock arrival at the block's registers and not
-from the ``clk`` pin. On the routed block (sign-off's whole run of run 49, extracted):
+from the ``clk`` pin. On the routed block (sign-off's whole run of run 50, extracted):
 
 .. list-table::
    :header-rows: 1
@@ -506,4 +506,4 @@ Known limitations
   views read hold into the top 4 to 7 ps worse than flat timing does, and the max views
   read hold at the tile's inputs up to 6.4 ps better (run 45): a level above that repairs
   hold into the tiles through the views should keep that much margin at their clock
-  pins. The top's ECO stage keeps 10 ps, and flat timing reads +12.2 ps there at FF.
+  pins. The top's ECO stage keeps 10 ps, and flat timing reads +12.1 ps there at FF.

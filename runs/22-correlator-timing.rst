@@ -4,6 +4,8 @@ The correlator's usable flags registered, and the ECO's later passes
 Run 49: the top laid out again on the mended correlator, from synthesis, after an RTL
 change for timing (commit ec6bb53) and changes to the ECO stage. The tile is unchanged
 and kept its build of run 48 (content stamps).
+Run 50 took the ECO stage again under ``make`` from run 49's detailed route; it is the
+layout that the flow builds and the one signed off (last sections).
 
 Cause
 -----
@@ -196,12 +198,55 @@ beside the fourth pass's reroute).
 Run 50: the ECO stage under make
 --------------------------------
 
-The ECO stage was run under ``make`` at commit 9d6dacf on a copy of run 49's build up
-to its detailed route, whose content stamps match that commit, so that make started at
-the ECO stage. Its first and second passes gave run 49's logs line for line and the
-same rerouted nets. Its third pass put the HB1xp67 at
-``u_correlator.u_accumulators.running[1][107]/SI`` that run 49 put in its fourth, and
-rerouted 75 nets where run 49's third pass rerouted 73.
+The ECO stage was run under ``make`` at commit 9d6dacf (the flow of 68b04d1) in a clone
+of the repository, on a copy of run 49's build up to its detailed route, whose content
+stamps match that commit, so that make started at the ECO stage and then built the
+final stages (``make signoff-top-flow``). Its first and second passes gave run 49's logs
+line for line and the same rerouted nets. Then:
+
+.. code-block:: none
+
+                                   pass 3           pass 4
+   routed top before repair        +10.03/-0.80     +42.72/+3.98
+   port registers on new chains    4 (as run 49)    none
+   drivers made stronger           2 (BUFx6f)       1 (BUFx12f)
+   hold buffers                    25, 3            none
+   hold mend cells                 1 (HB1xp67 at    0
+                                   running[1][107]/SI)
+   nets rerouted                   75               2, 0 violations
+
+The whole sign-off run (``-v -j 8 --record``, in the clone) and the release run
+(``--release -j 10``, in the checkout, on the same build) read:
+
+.. code-block:: none
+
+   whole     SIGNOFF OPEN: 27 passed; open: lvs; not applicable: lock (the clone lies
+             outside the folder where the specification's lock is found), frozen,
+             antenna, rebuilt, faults, record
+   release   SIGNOFF FAIL: 29 passed, among them lock, levels and record (18 of 18
+             figures as the whole run recorded them); failed: lvs alone
+   slack     setup SS +42.41 ps (slot_hot[17] into dump_value[17]), TT +215.47,
+             FF +262.96; shift SS +340.63
+             hold SS +15.82 ps, TT +11.85, FF +3.71 (u_acc0.u_ram/wd_in[19], an
+             estimate on the SRAM's typical-only model), the same in shift
+   clocks    clock slew 55.4 ps at TT; port skew 37.8 ps SS, 32.6 TT, 31.4 FF
+   electrical  data slew 0 pins over, worst 301.8 ps at SS (_11237_/A)
+   drc       0 errors in 258 rules on 198 of 986 windows; 207,625 markers in 19 rules
+             that stock blocks break too
+   ir        VDD 0.92%, VSS 1.14%;  power 146.85 mW at TT
+   bench 16 of 16, gatesim 24 of 24, coverage 99.33% lines, 99.17% branches,
+   mutants 28 of 30 (20 of 20 in control)
+
+Own checks on its final databases, all passed: gated flops 99.7%, SLVT 0.03%, scan shift
+36 of 36 chains, power 128.31 mW standard cells and 138.53 mW with the SRAMs (estimate),
+idle 4.6%, two channels 31.3%, latency 8 cycles in all 32 lanes, flat timing setup
++42.4 ps SS (+112.9 across tile edges) and hold +15.7 ps SS, +3.7 ps FF (+15.7 and
++12.1 across tile edges), the floorplan rules (0 of 3,770 named correlator cells outside
+the centre column), the tile's wells and the four-state run. ``make views`` wrote both
+levels' views from it.
+
+Run 50 is the layout that the flow builds, and the one signed off; run 49's figures
+above stay as its record.
 
 What is left
 ------------

@@ -119,4 +119,8 @@ violations.
     ec6bb53, ECO in four       run and release
     passes (68b04d1)           bars (OPEN: lvs,
                                ``tool:``)
+50  top ECO stage under make   GDS, whole sign-off  +42.4     0        +3.7 (FF)  n/a       0      93,709 (die)    correlator timing
+    from run 49's detailed     run and release
+    route (9d6dacf)            bars (OPEN: lvs,
+                               ``tool:``)
 ==  =========================  ===================  ========  =======  =========  ========  =====  ==============  ==========================

@@ -23,11 +23,11 @@ dem_top,core_area_um2,93399.8
 dem_top,die_area_um2,93709.1
 dem_top,excepted_endpoints,46
 dem_top,exceptions,9
-dem_top,hold_slack_ns,0.003816
+dem_top,hold_slack_ns,0.003707
 dem_top,max_delays_ns,11.111
 dem_top,period_ns,1.111
 dem_top,power_mw,146.846
-dem_top,setup_slack_ns,0.042418
+dem_top,setup_slack_ns,0.042414
 dem_top,synth_cells,15512
 dem_top,timed_endpoints,23457
-dem_top,wire_length_um,264361
+dem_top,wire_length_um,264362

@@ -9,7 +9,7 @@ of the correction. A correlator estimates every unary element's error from the
 observation receiver and feeds that correction back into the binary segment. The block is built on ASAP7 as eight copies of one channel tile
 (`dem_tile`) under a top level (`dem_top`) with four SRAMs.
 
-![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 49)](runs/layout_top_routed.png)
+![Routed top level: tiles (white, M7 supply straps), spine along the north edge, correlator and SRAMs in the centre column, keep-out in grey (run 50)](runs/layout_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), integration notes in
@@ -25,46 +25,52 @@ cannot hold the correlator. The RTL, the reference model, the bench and the docu
 on main describe the mended design, and the bench passes on it (12 of 12 runs, with
 three runs widened for the new cases, which fail on the correlator of release 1.1).
 
-The mended design is laid out again (run 49,
+The mended design is laid out again (runs 49 and 50,
 [runs/22-correlator-timing.rst](runs/22-correlator-timing.rst)), after an RTL change for
 timing (commit ec6bb53: `u_obs_input` registers each lane's usable flags with the error,
 so only a select by the dither is left on the path into the dumped sum) and changes to
-the ECO stage, which now runs up to four passes. It is signed off as release 1.1 was:
+the ECO stage, which now runs up to four passes. Run 50 is the layout that `make
+signoff-top-flow` builds at commit 68b04d1 and later (the flow has not changed since):
+run 49 from synthesis to detailed route, then the ECO stage in one run of make. It is
+signed off as release 1.1 was:
 
 - `dem_tile`: unchanged; `SIGNOFF PASS` in its whole run (run 48, the same build) and in
   `signoff run --release`, run again on this build after the top's RTL change.
-- `dem_top`: `SIGNOFF OPEN` in its whole run, on the `tool:` well item alone; the other
-  28 items pass, among them setup +42.4 ps at SS, hold +15.8 ps at SS and +3.8 ps at FF,
-  port skew 37.8 ps (limit 55.6 ps), clock slew 55.4 ps at TT, DRC, routing, IR drop,
-  and the bench and gate-level simulation on the final netlist. `signoff run --release`
-  reads `SIGNOFF FAIL` on that open item alone, as for release 1.1.
-- Every own check passes on the final databases, and `make views` writes both levels'
-  views from them.
-- Run 49's third and fourth ECO passes were run by hand on the stage's database, each with
-  the stage's code of its own commit (f4b8f3e, then 68b04d1; the record says how). A
-  build at commit 68b04d1 or later runs the fourth pass's fresh reading of the extraction
-  already in the third pass, which then mends the scan hop at once, so its layout differs
-  from run 49's from the third pass on and has to be signed off on its own.
+- `dem_top`, run 50: `SIGNOFF OPEN` in its whole run, on the `tool:` well item alone;
+  every other item passes (the whole run ran in a clone beside the checkout, where the
+  lock of the specification's limits does not apply; the release run, in the checkout,
+  passes it), among them setup +42.4 ps at SS, hold +15.8 ps at SS and
+  +3.7 ps at FF, port skew 37.8 ps (limit 55.6 ps), clock slew 55.4 ps at TT, DRC,
+  routing, IR drop, and the bench and gate-level simulation on the final netlist. `signoff
+  run --release` reads `SIGNOFF FAIL` on that open item alone, as for release 1.1.
+- Every own check passes on run 50's final databases, and `make views` writes both
+  levels' views from them.
+- Run 49 reached nearly the same figures (hold +3.8 ps at FF) by a different route: its third and fourth ECO passes
+  were run by hand, each with the stage's code of its own commit (f4b8f3e, then 68b04d1),
+  and its sign-off runs read the same items. Its third pass did not yet read the
+  extraction again ahead of the hold mend, so it left a scan hop 1.0 ps short that its
+  fourth pass mended; run 50's third pass mends it at once, and its layout differs from
+  run 49's from there on. Run 49's figures stay in the record only.
 
 The `tool:` item stays open: sign-off's well check at the top reads the tiles' n-wells
 but not their taps (2,184 n-wells without a tap, a row in `signoff/pending`, tried again
-on runs 41, 42, 43, 45, 46, 48 and 49). `make tile-wells` stands in and passes.
+on runs 41, 42, 43, 45, 46, 48, 49 and 50). `make tile-wells` stands in and passes.
 
 Release 1.1 (commit 597c018, run 46, [runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst))
 is the layout before the mend; its correlator has the two faults that R19 and R20
 describe.
 
-The table gives run 49, the mended design on commit 68b04d1 (its flow; the RTL of ec6bb53), where the run measured it.
+The table gives run 50, the mended design on commit 68b04d1 (its flow; the RTL of ec6bb53), where the run measured it.
 Figures that rest on the SRAMs' typical-only model, or on parasitics estimated from
 placement, are marked as estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | at least 4 samples a cycle a channel | 4.00 | bench `workload` |
-| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 49 |
-| bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels; three hold the cases of R19 and R20 | whole sign-off runs: top run 49, tile run 48 |
-| coverage | 90% of lines and branches | top 99.3% lines, 99.2% branches; tile 100% | whole sign-off runs: top run 49, tile run 48 |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | whole sign-off run, run 49 (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
+| latency, sample to element controls | at most 9 cycles, equal in every lane | 8 cycles in all 32 lanes | bench `workload`; `make latency-lanes` on the final netlists of run 50 |
+| bench against the reference model | every output bit in every cycle | 12 of 12 runs pass, both levels; three hold the cases of R19 and R20 | whole sign-off runs: top run 50, tile run 48 |
+| coverage | 90% of lines and branches | top 99.3% lines, 99.2% branches; tile 100% | whole sign-off runs: top run 50, tile run 48 |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | whole sign-off run, run 50 (survivors: an equivalent pick term, a gate's test enable, which the four-state run catches) |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run signoff/dem_tile.toml --release`, run 49 (survivors: four shaper terms that no reachable state exercises, and a gate enable term that the four-state run catches) |
 | four-state run after reset | no unknown output | 2,501 cycles known; muted lane clocks held in 5,444 tile cycles | `make four-state` |
 | tile sign-off | `SIGNOFF PASS` | passed, `func` and `shift`, SS, TT and FF, and the release bars; the whole run again on clean builds with the same figures | runs 25, 32, 36, 43, 46, 48; release bars again in run 49 |
@@ -75,25 +81,25 @@ placement, are marked as estimates.
 | tile static IR drop | 0.7% | 0.33% VDD, 0.34% VSS | runs 25, 43, 46, 48 |
 | outline, tile | goal 9,100 µm² | 54.756 by 149.580 µm, 8,190 µm² | run 15 |
 | outline, top | about 3.5 times as wide as tall, goal 103,400 µm² | 572.7 by 163.6 µm (3.50), 93,700 µm² | run 26 |
-| top setup at SS | no negative slack | +42.4 ps, extracted, through the tiles' views (`shift` +340.6 ps) | run 49 |
-| top hold at SS and FF | no negative slack | +15.8 ps SS, +3.8 ps FF, in `func` and `shift`; extracted, through the tiles' views | run 49 |
-| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | clock slew 55.4 ps; port skew 37.8 ps SS, 32.6 ps TT, 31.4 ps FF, at `feed_data[64]` and `feed_data[63]` | run 49 |
-| top data slew | 320 ps | 0 pins over; worst 301.2 ps at SS (`_11087_/Y`) | run 49 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks passed, LVS wells open (`tool:`); `--release` reads `SIGNOFF FAIL` on that item alone | run 49 |
-| top DRC | no class beyond a stock block's | 0 errors on 198 of the die's 986 windows (207,629 markers in 19 rules that stock blocks break too) | run 49 |
-| top routing | no open or short | passed (6 of 6 items) | run 49 |
-| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`) | run 49 |
-| top detailed route | no violation | 0 after 7 passes (67 minutes on 14 threads); the ECO stage's four reroutes 0 | run 49 |
-| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 49 |
-| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed; 0 of 3,770 named correlator cells outside the centre column | `make floorplan-rules`, run 49 |
-| flat timing across the hierarchy | no negative slack at SS and FF | setup +42.4 ps SS (+112.9 ps across tile edges); hold +15.7 ps SS, +3.8 ps FF (+15.7 and +12.2 ps across tile edges) | `make flat-timing`, run 49 |
-| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 49 |
-| SLVT share | at most 32% of cells | 0.03% (73 of 287,684) | `make slvt-share`, run 49 |
-| gated flops | at least 90% | 99.7% of 31,494 (tile 99.9%) | `make gated-flops`, run 49 |
-| full-load power, TT | reported | 128.31 mW standard cells, 138.53 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.85 mW | `make power-reports`, run 49 |
-| idle power | at most 15% of full load | 4.6% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 49 |
-| two channels with calibration | at most 40% of full load | 31.3% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 49 |
-| top static IR drop | 1.8% | 1.14% on the worse rail (`VSS`; `VDD` 0.92%) | run 49 |
+| top setup at SS | no negative slack | +42.4 ps, extracted, through the tiles' views (`shift` +340.6 ps) | run 50 |
+| top hold at SS and FF | no negative slack | +15.8 ps SS, +3.7 ps FF, in `func` and `shift` (at FF into `u_acc0.u_ram/wd_in[19]`, an estimate); extracted, through the tiles' views | run 50 |
+| top clock slew and port skew | 60 ps at TT, 55.6 ps in `func` | clock slew 55.4 ps; port skew 37.8 ps SS, 32.6 ps TT, 31.4 ps FF, at `feed_data[64]` and `feed_data[63]` | run 50 |
+| top data slew | 320 ps | 0 pins over; worst 301.8 ps at SS (`_11237_/A`) | run 50 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks passed, LVS wells open (`tool:`), the lock not applicable in the clone where the whole run ran; `--release` in the checkout passes the lock and reads `SIGNOFF FAIL` on the wells item alone | run 50 |
+| top DRC | no class beyond a stock block's | 0 errors on 198 of the die's 986 windows (207,625 markers in 19 rules that stock blocks break too) | run 50 |
+| top routing | no open or short | passed (6 of 6 items) | run 50 |
+| top LVS | every pin and port on its net | passed but for wells: the tiles' 2,184 n-wells read without their taps (`tool:`) | run 50 |
+| top detailed route | no violation | 0 after 7 passes (67 minutes on 14 threads); the ECO stage's four reroutes 0 | runs 49 (to detailed route) and 50 (ECO) |
+| top final netlist | sign-off's netlist checks | gate-level simulation 24 of 24 runs, equivalence, RTL match, structure, crossings and size passed | run 50 |
+| top channels, tile utilization | at most 12 µm; 58% | spine 11.88, strip 2.16, channels 5.72 to 6.16 µm; tile 60.6% routed; 0 of 3,770 named correlator cells outside the centre column | `make floorplan-rules`, run 50 |
+| flat timing across the hierarchy | no negative slack at SS and FF | setup +42.4 ps SS (+112.9 ps across tile edges); hold +15.7 ps SS, +3.7 ps FF (+15.7 and +12.1 ps across tile edges) | `make flat-timing`, run 50 |
+| scan shift | every chain | 36 of 36 chains on the final netlists | `make scan-shift`, run 50 |
+| SLVT share | at most 32% of cells | 0.03% (73 of 287,684) | `make slvt-share`, run 50 |
+| gated flops | at least 90% | 99.7% of 31,494 (tile 99.9%) | `make gated-flops`, run 50 |
+| full-load power, TT | reported | 128.31 mW standard cells, 138.53 mW with the SRAMs (estimate for the SRAMs); sign-off's own power check 146.85 mW | `make power-reports`, run 50 |
+| idle power | at most 15% of full load | 4.6% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 50 |
+| two channels with calibration | at most 40% of full load | 31.3% (final netlists, gate-level activity, extracted parasitics) | `make power-reports`, run 50 |
+| top static IR drop | 1.8% | 1.14% on the worse rail (`VSS`; `VDD` 0.92%) | run 50 |
 | size | about 207,000 cells | about 258,000 cells in synthesis (30,333 a tile, 15,512 at the top in run 49); the excess is mostly the calibration mask and the other dither sign's correction in every lane (design review R12, R13) | runs 46, 49 |
 
 ## RTL freeze
@@ -134,14 +140,14 @@ Closed:
   each endpoint still short; from the third pass, stronger drivers for nets over the
   slew limit and port registers moved toward the mean, over extraction), extraction and
   GDS; its whole sign-off run passes all but the `tool:` item, on the correlator of
-  release 1.1 (runs 42, 43, 45 and 46) and on the mended one (run 49);
+  release 1.1 (runs 42, 43, 45 and 46) and on the mended one (runs 49 and 50);
 - own checks with make targets, each seen to fail on a broken input: gated flops, SLVT
   share, scan shift through every chain, latency per lane, power ratios, flat timing,
   the floorplan rules and the tile's well taps in the top's GDS; all pass on the final
-  databases of run 49;
-- the three power reports on the final netlists with extracted parasitics (run 49);
+  databases of run 50;
+- the three power reports on the final netlists with extracted parasitics (run 50);
 - `make views` writes both levels' hand-off views, each Liberty view with its `_min`
-  view, last run on the databases of run 49;
+  view, last run on the databases of run 50;
 - one `make signoff` on a clean checkout of commit 597c018 (run 46, 194 minutes):
   every stage of both levels, both whole sign-off runs, the own checks and the views; it
   lists `signoff dem_top` as its one failed part, for the `tool:` item; release 1.1 is
@@ -153,9 +159,12 @@ Closed:
 
 Open:
 
+- no `make signoff` on a clean checkout has been run for the mended design; run 50
+  took run 49's stages up to detailed route from their build, whose content stamps match
+  the commit, and ran the ECO stage and everything after it under make;
 - sign-off's well check at the top (`tool:`), as above: 2,184 n-wells read without a tap,
   because the command traces each tile as a black box without its taps; `signoff run
-  --release` on the top reads `SIGNOFF FAIL` on it alone (runs 46 and 49). `make
+  --release` on the top reads `SIGNOFF FAIL` on it alone (runs 46, 49 and 50). `make
   tile-wells` stands in and passes.
 
 Known weaknesses, seen and not acted on (records in [runs/18-min-views.rst](runs/18-min-views.rst),
@@ -170,7 +179,7 @@ Known weaknesses, seen and not acted on (records in [runs/18-min-views.rst](runs
   extraction again (fourth pass);
 - the tiles' views read hold at the tiles' inputs up to 6.4 ps better than flat timing
   (run 45); the ECO repairs those paths with 10 ps of extra margin (commit c8bc0ce), and
-  flat timing of run 49 reads hold across the tiles' edges at +12.2 ps at FF;
+  flat timing of run 50 reads hold across the tiles' edges at +12.1 ps at FF;
 - the bench does not pin the visit bound to its exact cycle: with nothing counted, an
   early end anywhere in cycles 481 to 540 of a visit of `step_size` 0 looks the same at
   the ports, so a bound off by one cycle survives the twelve runs; the model's self-test
@@ -179,7 +188,8 @@ Known weaknesses, seen and not acted on (records in [runs/18-min-views.rst](runs
   outputs is up to 27 ps optimistic at SS; the top's flow reads the `_min` views, and
   flat timing covers the boundary;
 - the SRAMs' timing and power rest on their typical-only model, so setup on their paths
-  (in run 49 at least +68.5 ps at SS, from `u_acc1.u_ram/rd_out[22]`) and the SRAMs' share
+  (in run 50 setup at least +68.2 ps at SS, from `u_acc1.u_ram/rd_out[22]`, and the
+  top's worst hold, +3.7 ps at FF, into `u_acc0.u_ram/wd_in[19]`) and the SRAMs' share
   of power are estimates.
 
 ## Building
