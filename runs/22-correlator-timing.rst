@@ -5,7 +5,8 @@ Run 49: the top laid out again on the mended correlator, from synthesis, after a
 change for timing (commit ec6bb53) and changes to the ECO stage. The tile is unchanged
 and kept its build of run 48 (content stamps).
 Run 50 took the ECO stage again under ``make`` from run 49's detailed route; it is the
-layout that the flow builds and the one signed off (last sections).
+layout that the flow builds and the one put through sign-off (last sections); its top
+is not signed off, for the ``tool:`` well item.
 
 Cause
 -----
@@ -245,8 +246,8 @@ idle 4.6%, two channels 31.3%, latency 8 cycles in all 32 lanes, flat timing set
 the centre column), the tile's wells and the four-state run. ``make views`` wrote both
 levels' views from it.
 
-Run 50 is the layout that the flow builds, and the one signed off; run 49's figures
-above stay as its record.
+Run 50 is the layout that the flow builds, and the one put through sign-off; its top is
+not signed off, for the ``tool:`` well item. Run 49's figures above stay as its record.
 
 What is left
 ------------

@@ -18,6 +18,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
+The mended design's top is not signed off. Sign-off's well check at the top stays open
+as a `tool:` item: it reads the tiles' n-wells but not their taps, and finds 2,184
+n-wells without a tap (the row in `signoff/pending`). `make tile-wells` stands in and
+passes. No `make signoff` on a clean checkout has been run for the mended design.
+
 The correlator was mended after release 1.1 (design review R19 and R20): a saturated
 error no longer moves a weight, and a visit ends early in its cycle 2^(9 + `step_size`)
 if its count has not completed, so that a channel whose words the receiver leaves out
@@ -25,40 +30,26 @@ cannot hold the correlator. The RTL, the reference model, the bench and the docu
 on main describe the mended design, and the bench passes on it (12 of 12 runs, with
 three runs widened for the new cases, which fail on the correlator of release 1.1).
 
-The mended design is laid out again (runs 49 and 50,
-[runs/22-correlator-timing.rst](runs/22-correlator-timing.rst)), after an RTL change for
-timing (commit ec6bb53: `u_obs_input` registers each lane's usable flags with the error,
-so only a select by the dither is left on the path into the dumped sum) and changes to
-the ECO stage, which now runs up to four passes. Run 50 is the layout that `make
-signoff-top-flow` builds at commit 68b04d1 and later (the flow has not changed since):
-run 49 from synthesis to detailed route, then the ECO stage in one run of make. It is
-signed off as release 1.1 was:
+Run 50 ([runs/22-correlator-timing.rst](runs/22-correlator-timing.rst)) is the layout
+of the mended design that `make signoff-top-flow` builds at commit 68b04d1 and later;
+its stages up to detailed route were taken from run 49's build, whose content stamps
+match the commit. Its sign-off runs read:
 
-- `dem_tile`: unchanged; `SIGNOFF PASS` in its whole run (run 48, the same build) and in
-  `signoff run --release`, run again on this build after the top's RTL change.
-- `dem_top`, run 50: `SIGNOFF OPEN` in its whole run, on the `tool:` well item alone;
-  every other item passes (the whole run ran in a clone beside the checkout, where the
-  lock of the specification's limits does not apply; the release run, in the checkout,
-  passes it), among them setup +42.4 ps at SS, hold +15.8 ps at SS and
-  +3.7 ps at FF, port skew 37.8 ps (limit 55.6 ps), clock slew 55.4 ps at TT, DRC,
-  routing, IR drop, and the bench and gate-level simulation on the final netlist. `signoff
-  run --release` reads `SIGNOFF FAIL` on that open item alone, as for release 1.1.
+- `dem_tile`: `SIGNOFF PASS` in its whole run (run 48, the same build) and in `signoff
+  run --release`.
+- `dem_top`: `SIGNOFF OPEN` in its whole run, on the `tool:` well item alone; every
+  other item passes (the whole run ran in a clone beside the checkout, where the lock
+  of the specification's limits does not apply; the release run, in the checkout,
+  passes it), among them setup +42.4 ps at SS, hold +15.8 ps at SS and +3.7 ps at FF,
+  port skew 37.8 ps (limit 55.6 ps), clock slew 55.4 ps at TT, DRC, routing, IR drop,
+  and the bench and gate-level simulation on the final netlist. `signoff run
+  --release` reads `SIGNOFF FAIL` on that open item alone.
 - Every own check passes on run 50's final databases, and `make views` writes both
   levels' views from them.
-- Run 49 reached nearly the same figures (hold +3.8 ps at FF) by a different route: its third and fourth ECO passes
-  were run by hand, each with the stage's code of its own commit (f4b8f3e, then 68b04d1),
-  and its sign-off runs read the same items. Its third pass did not yet read the
-  extraction again ahead of the hold mend, so it left a scan hop 1.0 ps short that its
-  fourth pass mended; run 50's third pass mends it at once, and its layout differs from
-  run 49's from there on. Run 49's figures stay in the record only.
-
-The `tool:` item stays open: sign-off's well check at the top reads the tiles' n-wells
-but not their taps (2,184 n-wells without a tap, a row in `signoff/pending`, tried again
-on runs 41, 42, 43, 45, 46, 48, 49 and 50). `make tile-wells` stands in and passes.
 
 Release 1.1 (commit 597c018, run 46, [runs/20-eco-setup-after-hold.rst](runs/20-eco-setup-after-hold.rst))
 is the layout before the mend; its correlator has the two faults that R19 and R20
-describe.
+describe, and its top is not signed off either, for the same `tool:` item.
 
 The table gives run 50, the mended design on commit 68b04d1 (its flow; the RTL of ec6bb53), where the run measured it.
 Figures that rest on the SRAMs' typical-only model, or on parasitics estimated from
