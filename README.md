@@ -146,8 +146,9 @@ Closed:
 - CI passed on a clean clone of commit ac63bc9 in 9.2 minutes, of commit 2dd8836 in
   12.3 minutes, of commit 8b5ffd1 in 9.4 minutes, of commit 8fa31f9, the mended
   correlator with its record, in 14.5 minutes, of commit 68b04d1 in 28.4 minutes at
-  low priority beside a reroute, of commit e173e65 in 19.8 minutes and of commit
-  9895c08, run 50's sign-off, in 15.8 minutes (`.ci/run`).
+  low priority beside a reroute, of commit e173e65 in 19.8 minutes, of commit
+  9895c08, run 50's sign-off runs, in 15.8 minutes and of commit d092e85 in 16.2 minutes
+  (`.ci/run`).
 
 Open:
 
